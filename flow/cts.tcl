@@ -29,6 +29,12 @@ foreach inst [[block] getInsts] {
 }
 puts "memory clock pins taken off the tree: [llength $memory_clocks]"
 
+# Clock pins that the level feeds over branches of its own stay off the tree
+if {[info exists clock_branch_script]} {
+    source $clock_branch_script
+    clock_branches_before_tree
+}
+
 # Tree
 set clock_root_buffer BUFx16f_ASAP7_75t_${flop_vt}
 set clock_buffers [list BUFx12f_ASAP7_75t_${flop_vt}]
@@ -93,6 +99,11 @@ close $handle
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Level's own clock branches, built once the tree stands
+if {[info exists clock_branch_script]} {
+    clock_branches_after_tree
+}
 
 # Balance the other clocks to the first
 # The builder balances each clock on its own. Every path between clk and

@@ -24,7 +24,7 @@ set_propagated_clock [all_clocks]
 report_slack global_route_unrepaired
 
 # Repair, with the moved cells routed again incrementally
-set hold_margin 15
+set hold_margin 25
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100

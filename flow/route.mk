@@ -19,11 +19,13 @@ STREAM_EXTRA_top := --lef $(BUILD_DIR)/partition/views/tracking_partition.lef \
 STREAM_INPUTS_top := $(BUILD_DIR)/partition/final.gds
 # The top's tree is built against the routed partition's views
 ROUTE_VIEWS_top := $(BUILD_DIR)/partition/views/final.done
+# The top feeds the partitions' clock pins over its own branches
+CTS_EXTRA_top := flow/clock_branches_top.tcl
 
 #   $(call route_rules,LEVEL)
 define route_rules
 $$(L_$(1))/cts.stamp: flow/cts.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
-        constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/place.odb $$(ROUTE_VIEWS_$(1)) FORCE
+        constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/place.odb $$(ROUTE_VIEWS_$(1)) $$(CTS_EXTRA_$(1)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $$(L_$(1))/cts.odb: $$(L_$(1))/cts.stamp
 	$$(call run,$(1),cts,$(OPENROAD_RUN) flow/cts.tcl)

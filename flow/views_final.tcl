@@ -72,4 +72,10 @@ if {$corner eq "lef"} {
     set_propagated_clock [all_clocks]
     write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
         $view_dir/${design_name}_$corner.lib
+
+    # Mean register clock latency behind the clock port, which the top's
+    # clock branches add to their own delay
+    set handle [open $view_dir/${design_name}_$corner.latency w]
+    puts $handle [format "%.1f" [mean_clock_arrival clk]]
+    close $handle
 }

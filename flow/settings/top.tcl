@@ -25,6 +25,9 @@ set max_layer M7
 set place_density 0.60
 set setup_margin 0
 
+# Clock tree
+set clock_branch_script $flow_dir/clock_branches_top.tcl
+
 # Partition views
 proc block_libs {corner} {
     return [list $::env(BUILD_DIR)/partition/views/tracking_partition_$corner.lib]

@@ -1,0 +1,191 @@
+# Clock feeds to the partitions, sourced by the clock tree stage at the top
+#
+# The tree builder would put the four partition clock pins on a macro tree
+# of its own, and the outer partitions' pins face the channels, far from the
+# spine. We keep them off the tree and feed them over fixed branches: a trunk
+# from the clock port up the spine, a buffer on each side for the inner
+# partition, and a driver that crosses the inner partition on the top's
+# layers to a buffer in the channel for the outer one. The branches are then
+# delayed so that each partition's registers, behind their own tree, are
+# clocked with the top's registers.
+
+set branch_buffer BUFx12f_ASAP7_75t_${flop_vt}
+set branch_trim_buffer BUFx4f_ASAP7_75t_${flop_vt}
+set branch_pin_name clk
+
+proc branch_partitions {} {
+    global partition_master
+    return [instances_of $partition_master]
+}
+
+proc clock_branches_before_tree {} {
+    global branch_pin_name
+    foreach partition [branch_partitions] {
+        [$partition findITerm $branch_pin_name] disconnect
+    }
+    puts "partition clock pins taken off the tree: [llength [branch_partitions]]"
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc place_branch_buffer {name x y input_net} {
+    global branch_buffer
+    set master [[ord::get_db] findMaster $branch_buffer]
+    set inst [odb::dbInst_create [block] $master $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create [block] ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# Arrival of the rising clock edge at a pin, midway between early and late
+proc branch_arrival {pin_name corner} {
+    sta::worst_slack -max
+    set pin [get_pins $pin_name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc partition_latency {corner} {
+    set handle [open $::env(BUILD_DIR)/partition/views/tracking_partition_$corner.latency r]
+    set value [string trim [read $handle]]
+    close $handle
+    return $value
+}
+
+proc clock_branches_after_tree {} {
+    global branch_pin_name branch_trim_buffer report_dir
+
+    # Spine between the two inner partitions
+    set partitions [branch_partitions]
+    set die [[block] getDieArea]
+    set die_centre [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+    set spine_west 0.0
+    set spine_east [microns [$die xMax]]
+    foreach partition $partitions {
+        set box [$partition getBBox]
+        set west [microns [$box xMin]]
+        set east [microns [$box xMax]]
+        if {$east <= $die_centre} {
+            set spine_west [expr {max($spine_west, $east)}]
+        } else {
+            set spine_east [expr {min($spine_east, $west)}]
+        }
+    }
+    set spine_centre [expr {($spine_west + $spine_east) / 2}]
+
+    # Trunk from the clock port to the middle of the spine
+    set port_net [[[block] findBTerm clk] getNet]
+    set pin_y [lindex [pin_centre [[lindex $partitions 0] findITerm $branch_pin_name]] 1]
+    set port_box [[[block] findBTerm clk] getBBox]
+    set port_x [microns [$port_box xMin]]
+    set port_y [microns [$port_box yMin]]
+    set inward [expr {$port_y < [microns [$die yMax]] / 2 ? 3.0 : -3.0}]
+    set trunk [place_branch_buffer clk_branch_root $port_x [expr {$port_y + $inward}] $port_net]
+    set split [place_branch_buffer clk_branch_spine $spine_centre $pin_y $trunk]
+
+    # One feed for each partition: direct at the spine edge, or through a
+    # channel buffer for a pin that does not face the spine
+    set handle [open $report_dir/cts_partition_branches.txt w]
+    set pins {}
+    foreach partition $partitions {
+        set name [$partition getName]
+        set iterm [$partition findITerm $branch_pin_name]
+        lassign [pin_centre $iterm] x y
+        set side [expr {$x < $spine_centre ? -1.0 : 1.0}]
+        set edge [expr {$side < 0 ? $spine_west : $spine_east}]
+        set driver_x [expr {$edge - 3.0 * $side}]
+        if {abs($x - $edge) < 2.0} {
+            set feed [place_branch_buffer clk_branch_${name} $driver_x $y $split]
+        } else {
+            set line [place_branch_buffer clk_branch_${name}_spine $driver_x [expr {$y + 2.0}] $split]
+            set feed [place_branch_buffer clk_branch_${name} [expr {$x + 3.0 * $side * -1.0}] $y $line]
+            set_dont_touch [get_nets [$line getName]]
+        }
+        $iterm connect $feed
+        set_dont_touch [get_nets [$feed getName]]
+        lappend pins $name/$branch_pin_name
+    }
+    set_dont_touch [get_nets [list [$trunk getName] [$split getName]]]
+    estimate_parasitics -placement
+
+    # Equal arrival at the four pins
+    set latest 0.0
+    foreach pin $pins {
+        set latest [expr {max($latest, [branch_arrival $pin ss])}]
+    }
+    foreach pin $pins {
+        set added 0
+        while {[branch_arrival $pin ss] < $latest - 4.0 && $added < 20} {
+            set net [get_name [get_nets -of_objects [get_pins $pin]]]
+            unset_dont_touch [get_nets $net]
+            insert_buffer -buffer_cell $branch_trim_buffer -net $net \
+                -buffer_name [string map {/ _} $pin]_trim_$added
+            set_dont_touch [get_nets -of_objects [get_pins $pin]]
+            incr added
+            estimate_parasitics -placement
+        }
+        puts $handle [format "%-18s %2d trim buffers" $pin $added]
+    }
+
+    # Partition registers, behind their own latency, against the top's
+    # registers. A late top delays the partitions' trunk, an early one its
+    # own root.
+    set latency [partition_latency ss]
+    set added 0
+    while {$added < 40} {
+        set partition_mean 0.0
+        foreach pin $pins {
+            set partition_mean [expr {$partition_mean + [branch_arrival $pin ss] / [llength $pins]}]
+        }
+        set partition_registers [expr {$partition_mean + $latency}]
+        set top_registers [mean_clock_arrival clk ss]
+        puts $handle [format "partition registers %6.1f ps, top registers %6.1f ps, %d balance buffers" \
+            $partition_registers $top_registers $added]
+        if {abs($partition_registers - $top_registers) < 10.0} break
+        if {$partition_registers < $top_registers} {
+            set net [get_nets [$trunk getName]]
+            unset_dont_touch $net
+            insert_buffer -buffer_cell $branch_trim_buffer -net [$trunk getName] \
+                -buffer_name clk_branch_delay_$added
+            set_dont_touch $net
+        } else {
+            set tree_inputs {}
+            foreach iterm [$port_net getITerms] {
+                if {[[$iterm getInst] getName] ne "clk_branch_root"} {
+                    lappend tree_inputs [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                }
+            }
+            insert_buffer -buffer_cell $branch_trim_buffer -net [$port_net getName] \
+                -load_pins [get_pins $tree_inputs] -buffer_name clk_tree_delay_$added
+        }
+        incr added
+        estimate_parasitics -placement
+    }
+    foreach inst [[block] getInsts] {
+        if {[string match clk_branch_* [$inst getName]] || [string match clk_tree_delay_* [$inst getName]]
+            || [string match *_clk_trim_* [$inst getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+
+    # Report at both corners
+    foreach corner {ss ff} {
+        set mean 0.0
+        foreach pin $pins {
+            set arrival [branch_arrival $pin $corner]
+            set mean [expr {$mean + $arrival / [llength $pins]}]
+            puts $handle [format "%-3s %-18s %6.1f ps" $corner $pin $arrival]
+        }
+        puts $handle [format "%-3s partition registers %6.1f ps (latency %s), top registers %6.1f ps" $corner \
+            [expr {$mean + [partition_latency $corner]}] [partition_latency $corner] [mean_clock_arrival clk $corner]]
+    }
+    close $handle
+}
