@@ -169,13 +169,6 @@ proc clock_branches_after_tree {} {
         incr added
         estimate_parasitics -placement
     }
-    foreach inst [[block] getInsts] {
-        if {[string match clk_branch_* [$inst getName]] || [string match clk_tree_delay_* [$inst getName]]
-            || [string match *_clk_trim_* [$inst getName]]} {
-            set_dont_touch [get_cells [$inst getName]]
-        }
-    }
-
     # Report at both corners
     foreach corner {ss ff} {
         set mean 0.0

@@ -151,12 +151,11 @@ write_stage cts
 # Reports
 report_slack cts
 report_cts -out_file $report_dir/cts_tree.txt
-sta::redirect_file_begin $report_dir/cts_clock.txt
+file delete $report_dir/cts_clock.txt
 foreach scene $loaded_corners {
-    report_clock_skew -setup -scenes $scene -digits 1
-    report_clock_skew -hold -scenes $scene -digits 1
-    report_clock_latency -scenes $scene -digits 1
+    tee -quiet -append -file $report_dir/cts_clock.txt "report_clock_skew -setup -scenes $scene -digits 1"
+    tee -quiet -append -file $report_dir/cts_clock.txt "report_clock_skew -hold -scenes $scene -digits 1"
+    tee -quiet -append -file $report_dir/cts_clock.txt "report_clock_latency -scenes $scene -digits 1"
 }
-sta::redirect_file_end
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.txt
 tee -file $report_dir/cts_area.txt {report_design_area}

@@ -38,13 +38,12 @@ set_propagated_clock [all_clocks]
 
 # Reports
 report_slack final
-sta::redirect_file_begin $report_dir/final_clock.txt
+file delete $report_dir/final_clock.txt
 foreach scene $loaded_corners {
-    report_clock_skew -setup -scenes $scene -digits 1
-    report_clock_skew -hold -scenes $scene -digits 1
-    report_clock_latency -scenes $scene -digits 1
+    tee -quiet -append -file $report_dir/final_clock.txt "report_clock_skew -setup -scenes $scene -digits 1"
+    tee -quiet -append -file $report_dir/final_clock.txt "report_clock_skew -hold -scenes $scene -digits 1"
+    tee -quiet -append -file $report_dir/final_clock.txt "report_clock_latency -scenes $scene -digits 1"
 }
-sta::redirect_file_end
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
 tee -file $report_dir/final_area.txt {report_design_area}
 report_cell_usage -verbose -file $report_dir/final_cells.txt
