@@ -49,13 +49,4 @@ early-partition: $(BUILD_DIR)/partition/global_place.odb
 early-top: $(BUILD_DIR)/top/synth.v
 	$(SIGNOFF) run signoff/tracking_engine.toml --early $< -j $(SIGNOFF_CORES)
 
-# Four-state reset simulation in Icarus (make signoff, not CI); +no_reset must fail
-.PHONY: reset-four-state
-reset-four-state:
-	@mkdir -p $(BUILD_DIR)/reset
-	timeout 3600 iverilog -g2012 -gno-assertions -o $(BUILD_DIR)/reset/tb.vvp -s reset_four_state_tb \
-	    tests/reset/icg_model.v $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv) tests/reset/reset_four_state_tb.sv
-	vvp -n $(BUILD_DIR)/reset/tb.vvp | tee $(BUILD_DIR)/reset/run.log
-	grep -q "RESET FOUR-STATE PASS" $(BUILD_DIR)/reset/run.log
-	vvp -n $(BUILD_DIR)/reset/tb.vvp +no_reset | tee $(BUILD_DIR)/reset/no_reset.log
-	grep -q "RESET FOUR-STATE FAIL" $(BUILD_DIR)/reset/no_reset.log
+include tests/reset/reset.mk

@@ -86,3 +86,13 @@ $(BUILD_DIR)/partition/views/final.done: $(BUILD_DIR)/partition/views_final.stam
 .PHONY: views-final-partition final
 views-final-partition: $(BUILD_DIR)/partition/views/final.done
 final: final-partition views-final-partition final-top
+
+# Bump feed points for sign-off's IR drop analysis, from the top's grid.
+# signoff/tracking_engine.bumps.toml is a committed copy, compared by sign-off.
+$(BUILD_DIR)/top/bumps.stamp: flow/bump_sources.tcl $(COMMON_TCL) flow/settings/top.tcl $(BUILD_DIR)/top/pdn.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(BUILD_DIR)/top/bumps.toml: $(BUILD_DIR)/top/bumps.stamp
+	$(call run,top,bumps,BUMP_FILE=$@ $(OPENROAD_RUN) flow/bump_sources.tcl)
+
+.PHONY: bumps-top
+bumps-top: $(BUILD_DIR)/top/bumps.toml

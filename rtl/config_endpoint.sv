@@ -185,7 +185,7 @@ module config_endpoint #(
         end
         CODE_ISSUE: begin
           if (code_accept) begin
-            state <= request_write ? IDLE : CODE_READ;
+            state <= state_t'(request_write ? IDLE : CODE_READ);
           end
         end
         CODE_READ: begin
@@ -194,7 +194,7 @@ module config_endpoint #(
           end
         end
         POLY_ISSUE: begin
-          state <= request_write || poly_rdata_valid ? IDLE : POLY_READ;
+          state <= state_t'(request_write || poly_rdata_valid ? IDLE : POLY_READ);
         end
         POLY_READ: begin
           if (poly_rdata_valid) begin

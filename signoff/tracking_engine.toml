@@ -1,4 +1,4 @@
-include = "signoff/tracking_engine.limits.toml"
+include = ["signoff/tracking_engine.limits.toml", "signoff/tracking_engine.bumps.toml"]
 design = "designs/tracking_engine.json"
 related_clocks = [["clk", "clk_axi"]]
 
@@ -52,3 +52,8 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
+
+# The bump feed points are generated from the grid by make bumps-top
+[[rebuilt]]
+built = "build/top/bumps.toml"
+committed = "signoff/tracking_engine.bumps.toml"
