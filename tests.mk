@@ -6,7 +6,7 @@ CHECK_OUT := $(BUILD_DIR)/checks
 
 .PHONY: ci lock function-partition function-top cases-check floorplan-targets floorplan-targets-fault early-partition early-top
 
-ci: lock cases-check function-top function-partition check-partition floorplan-targets floorplan-targets-fault early-partition early-top
+ci: lock cases-check reset-four-state function-top function-partition check-partition floorplan-targets floorplan-targets-fault early-partition early-top
 
 lock:
 	$(SIGNOFF) lock
