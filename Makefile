@@ -139,3 +139,4 @@ FORCE:
 
 include flow/route.mk
 include tests.mk
+include checks/checks.mk

@@ -2,11 +2,15 @@ Bus plan
 ========
 
 Every spine bus crosses the partitions through registered stations, so each
-hop is one cycle and one wire of at most a partition width. Outer
-partitions reach the spine only through the inner ones: the inner
-partition's stations are the feedthroughs, and the partition master carries
-them in every placement, with ``strap_outer`` choosing which station feeds
-its own lanes.
+hop is one cycle and one wire of at most a partition width. Outer partitions
+reach the spine only through the inner ones. The inner partition's stations
+are the feedthroughs, and the partition master carries them in every
+placement, with ``strap_outer`` choosing which station feeds its own lanes.
+
+The tables under `Station places`_, `Pins`_ and `Layers`_ are read by
+``checks/bus_plan.tcl``, which measures the routed databases against them
+(``make bus-plan``). A change to the plan is therefore made in these tables,
+and the check follows it.
 
 Stations and cycles
 -------------------
@@ -14,66 +18,198 @@ Stations and cycles
 Cycle 0 is the port (samples) or the partition's residual output register
 (corrections).
 
-============= ===== ========================================== =====================================
-Bus           Cycle Station                                    Place
-============= ===== ========================================== =====================================
-samples       1     top input register (``u_sample_input``)    south end of the spine
-              2     top distribution register, one a side      south end of the spine
-              3     station A (``u_sample_station``)           inner partition, spine edge
-              4     station B, or the outer's station A        inner partition / outer partition
-              5     lane input register                        every partition
-residuals     1     inner: top equalizing register;            spine centre / inner partition
-                    outer: the inner's forward register
-              2     top receive register (``u_residual_receive``) spine centre
-              3-8   drift filter stages (``u_drift_estimator``) spine centre
-              9     correction register                        spine centre
-              10    station A (``u_correction_station``)       inner partition, spine edge
-              11    station B, or the outer's station A        inner partition / outer partition
-              12    rate register                              every lane
-============= ===== ========================================== =====================================
+========= ===== ============================================= =================================
+Bus       Cycle Station                                       Place
+========= ===== ============================================= =================================
+samples   1     top input register (``u_sample_input``)       south end of the spine
+          2     top distribution register, one a side         south end of the spine
+          3     station A (``u_sample_station``)              inner partition, spine edge
+          4     station B, or the outer's station A           inner partition / outer partition
+          5     lane input register                           every partition
+residuals 1     inner: top equalizing register;               spine centre / inner partition
+                outer: the inner's forward register
+          2     top receive register (``u_residual_receive``) spine centre
+          3-8   drift filter stages (``u_drift_estimator``)   spine centre
+          9     correction register                           spine centre
+          10    station A (``u_correction_station``)          inner partition, spine edge
+          11    station B, or the outer's station A           inner partition / outer partition
+          12    rate register                                 every lane
+========= ===== ============================================= =================================
 
 The measurement stream and the configuration chain are handshaked or
-one-request-at-a-time buses, with a register at every partition boundary:
-the outer partition's records pass the inner one's skid station, and
+one-request-at-a-time buses, with a register at every partition boundary.
+The outer partition's records pass the inner one's skid station, and
 configuration requests and responses pass the inner one's forward and
 response registers.
 
-Pins and layers
+Station places
+--------------
+
+A station belongs to its region when the centre of every one of its flops
+lies in it. In the partition the region is the station strip, the 15 um of
+core along the east (spine) edge that the floorplan keeps free of the
+memories. We hold the stations there so that the wire to the neighbouring
+station stays within the boundary budget of 250 ps, which the plan sizes for
+an 8 um channel or half the spine. The lanes' fan-out from station B then
+crosses the partition, but it has the whole cycle. In the top, the spine lies
+between ``u_partition_1`` and ``u_partition_2``, and its core height is split
+in thirds: samples and records at the south end, the residual path and the
+drift filter in the centre, configuration at the north end next to the
+AXI4-Lite slave.
+
+============ ========= ===================================================== ===== =====
+Region       Level     Measure                                               From  To
+============ ========= ===================================================== ===== =====
+spine edge   partition distance from the east core edge, um                  0     15
+spine south  top       height above the core's south edge, share of the core 0     0.333
+spine centre top       height above the core's south edge, share of the core 0.333 0.667
+spine north  top       height above the core's south edge, share of the core 0.667 1
+============ ========= ===================================================== ===== =====
+
+Stations are found by their flops' instance names, with the netlist's
+escapes removed. Station A drives the ``o_`` pins directly, so its flops
+carry their names. Flops is the number of registers a station holds after
+synthesis has shared identical bits, so the correction register has 39,
+because the top three bits of the code correction are copies of one sign
+bit. Any means that the count is not judged. Drives names the pins that the
+station must drive, through buffers and inverters only. A block pin is
+named alone and a partition pin in the top as instance/pin.
+
+====================== ========= ============================================ ===== ============ ==========================================
+Station                Level     Instances                                    Flops Region       Drives
+====================== ========= ============================================ ===== ============ ==========================================
+sample A               partition ``o_smp_*_reg``                              37    spine edge   ``o_smp_*``
+sample B               partition ``u_sample_station.station_b*``              37    spine edge
+correction A           partition ``o_corr_*_reg``                             41    spine edge   ``o_corr_*``
+correction B           partition ``u_correction_station.station_b*``          41    spine edge
+residual output        partition ``s_res_valid_reg s_res_ok_reg``             26    spine edge   ``s_res_valid s_res_ok s_res_lane*``
+                                 ``s_res_lane* s_res_bin* s_res_phase*``                         ``s_res_bin* s_res_phase*``
+residual forward       partition ``s_res_fwd_*``                              26    spine edge   ``s_res_fwd_*``
+records output         partition ``s_meas_valid_reg s_meas_data*``            65    spine edge   ``s_meas_valid s_meas_data*``
+records skid           partition ``s_meas_fwd_* o_meas_ready_reg``            130   spine edge   ``s_meas_fwd_valid s_meas_fwd_data*``
+                                 ``u_measurement_fifo.u_outer_skid.*``                           ``o_meas_ready``
+configuration forward  partition ``o_cfg_req_*``                              50    spine edge   ``o_cfg_req_*``
+configuration response partition ``s_cfg_resp_*``                             34    spine edge   ``s_cfg_resp_*``
+sample input           top       ``u_sample_input.input_*``                   35    spine south
+sample west            top       ``west_smp_*``                               37    spine south  ``u_partition_1/s_smp_*``
+sample east            top       ``east_smp_*``                               37    spine south  ``u_partition_2/s_smp_*``
+residual equalizing    top       ``u_residual_receive.*_equal_*``             14    spine centre
+residual receive       top       ``residual_valid* residual_ok*``             28    spine centre
+                                 ``residual_freq*``
+drift filter           top       ``u_drift_estimator.*``                      any   spine centre
+correction             top       ``correction_*``                             39    spine centre ``u_partition_1/s_corr_*``
+                                                                                                 ``u_partition_2/s_corr_*``
+records merge          top       ``u_measurement_merge.* meas_valid_reg``     any   spine south  ``meas_valid meas_data*``
+                                 ``meas_data*``
+configuration          top       ``cfg_req_* east_cfg_req_valid_reg``         51    spine north  ``u_partition_1/s_cfg_req_*``
+                                 ``u_register_block.west_cfg_req_valid_reg``                     ``u_partition_2/s_cfg_req_*``
+====================== ========= ============================================ ===== ============ ==========================================
+
+Pins
+----
+
+Each partition bus leaves the master on its east (spine) edge through its
+``s_`` pins. The ``o_`` pins on the west edge face the outer partition, and
+each lies at exactly the height of the ``s_`` pin of the same name, because
+that is the pin its net meets on the outer partition. The crossing between
+an inner and an outer partition is then a straight wire. For the forwarded
+buses this means that ``o_meas_`` lines up with the own records
+(``s_meas_``) and ``o_res_`` with the own residuals (``s_res_``), not with
+``s_meas_fwd_`` and ``s_res_fwd_``, and the jog between the two heights is
+made inside the partition on the registered feedthrough path.
+
+The groups follow each other along the east edge from south to north in the
+order given, and every signal pin of the master belongs to exactly one
+group. Spine and Outer give the number of pins on each edge.
+
+====================== ===== ============================================ ===== ================= =====
+Bus                    Order Spine edge                                   Spine Outer edge        Outer
+====================== ===== ============================================ ===== ================= =====
+sample broadcast       1     ``s_smp_*``                                  37    ``o_smp_*``       37
+records, forwarded     2     ``s_meas_fwd_*``                             66                      0
+records, own           3     ``s_meas_valid s_meas_data* s_meas_ready``   66    ``o_meas_*``      66
+clock                  4     ``clk``                                      1                       0
+correction             5     ``s_corr_*``                                 41    ``o_corr_*``      41
+residual, forwarded    6     ``s_res_fwd_*``                              26                      0
+residual, own          7     ``s_res_valid s_res_ok s_res_lane*``         26    ``o_res_*``       26
+                             ``s_res_bin* s_res_phase*``
+straps                 8     ``strap_*``                                  3                       0
+scan                   9     ``scan_*``                                   9                       0
+configuration response 10    ``s_cfg_resp_*``                             34    ``o_cfg_resp_*``  34
+configuration request  11    ``s_cfg_req_*``                              50    ``o_cfg_req_*``   50
+====================== ===== ============================================ ===== ================= =====
+
+In the top, every net from an inner partition's ``o_`` pin to the outer
+partition joins exactly those two pins, with no buffer between them, and
+its two pins lie at the same height.
+
+Layers
+------
+
+All bus pins are on M4. Between the partitions the top routes the crossings
+in the 8 um channel on M4 and M5. From the inner partitions to the spine it
+routes on M4 to M7, and every third M6 track over the partitions is kept for
+the top, which carries the clock, scan and strap nets of the outer
+partitions over the inner ones there.
+
+================================ ======
+Wiring                           Layers
+================================ ======
+partition bus pins               M4
+crossings between partitions     M4 M5
+================================ ======
+
+Measured places
 ---------------
 
-Each partition bus leaves the master on its east (spine) edge through an
-``s_`` pin and continues on its west edge through the ``o_`` pin at exactly
-the same height, so the channel crossing between an inner and an outer
-partition is a straight wire. All bus pins are on M4. Between the partitions
-the top routes them in the 8 um channel on M4 and M5; from the inner
-partitions to the spine it routes on M4 to M7. Every third M6 track over the
-partitions is kept for the top, which carries the clock, scan and strap nets
-of the outer partitions over the inner ones there.
+We ran the check on the routed partition of run r10 and on the first
+routed top, which uses that partition's views. Both fail. Inside the
+partition the placer puts the stations near their loads, because no region
+holds them to the strip. Only the records output register lies in it:
 
-=================== ========== =========== =========================================
-Bus                 Pins (s_)  Pins (o_)   Order on the edge, south to north
-=================== ========== =========== =========================================
-sample broadcast    37 in      37 out      1
-records, forwarded  66 out     66 in       2
-records, own        66 out     none        3
-clock               1 in       none        4
-correction          41 in      41 out      5
-residual, forwarded 26 out     26 in       6
-residual, own       26 out     none        7
-straps, scan        12 in/out  none        8, 9
-configuration       84         84          10, 11
-=================== ========== =========== =========================================
+====================== ============================ ==============
+Station                Distance from the spine edge Centre (x, y)
+====================== ============================ ==============
+sample A               0.6 to 97.5 um               89.0, 16.0 um
+sample B               37.6 to 96.8 um              58.9, 19.6 um
+correction A           0.6 to 96.6 um               120.2, 99.9 um
+correction B           32.5 to 102.9 um             77.5, 110.7 um
+residual output        1.2 to 29.3 um               130.1, 98.8 um
+residual forward       11.8 to 103.8 um             53.8, 97.9 um
+records output         0.6 to 10.3 um               138.8, 72.9 um
+records skid           122.4 to 137.6 um            11.3, 28.2 um
+configuration forward  2.2 to 130.7 um              95.3, 139.0 um
+configuration response 1.4 to 21.2 um               136.9, 126.6 um
+====================== ============================ ==============
 
-Placed locations
-----------------
+The configuration forward register has 49 flops, because synthesis shares
+the flop of ``o_cfg_req_addr[2]`` with ``u_config_endpoint.poly_high``, which
+then drives that pin from outside the station.
 
-In the placed databases of run r03 (partition) and the top placement that
-followed, the top's stations sit in the spine as planned: the input
-register at its south end (y = 9 um), the equalizing and receive registers
-and the drift filter at its centre (y = 104 um), the merge at its south half
-and the AXI slave and register block at its north end. Inside the
-partition the placer puts the stations near their loads rather than on the
-spine edge (sample station B at x = 58 um of 139, the outer records' skid
-station at the west edge), which lengthens the lane fan-out instead of the
-boundary wire. A placement region for the station strip, and the script
-that checks the routed databases against this plan, are still to be done.
+The partition's floorplan places ``o_meas_`` at the height of
+``s_meas_fwd_`` and ``o_res_`` at the height of ``s_res_fwd_``. The 92
+crossings of the record and residual buses on each side therefore jog by
+28.3 um and 11.1 um in the channel. All other pins, their order, sides and
+layer are as planned.
+
+In the routed top, five crossings pass a hold buffer
+(``u_partition_1/o_smp_data[11]``, ``[18]``, ``[31]`` and ``o_cfg_req_valid``
+of both inner partitions), and 226 of the 508 crossings leave M4 and M5,
+199 of them down to M3 and 28 up to M6 and M7.
+
+The configuration registers lie at the north end and the receive register
+in the centre as planned. The sample input and east distribution registers
+lie at the south end, except their valid, start and swap flops, which the
+placer pulls up to y = 102 to 109 um. The residual
+path sits at the top of the centre third, and 72 of the drift filter's 193
+flops, four of the equalizing flops and one correction flop lie just inside
+the northern third (up to y = 118.7 um). Of the merge's 652 flops, 66 reach
+up to y = 64.7 um, above the southern third. Synthesis merges the west and east
+distribution registers, which have the same inputs, so ``east_smp_*``
+drives both inner partitions and the west station has no flops.
+
+Before the check can pass, the partition needs a placement region for its
+station strip and its ``o_meas_`` and ``o_res_`` pins moved to the height of
+the own records and residuals. The top needs regions for the spine's thirds,
+distribution registers that synthesis keeps apart, crossings kept free of
+hold buffers and a layer range of M4 to M5 on the crossing nets.

@@ -1,0 +1,67 @@
+# Layout targets and the bus plan on the routed databases, and broken copies that must fail.
+# The targets read the databases as they are and never run the flow.
+
+PARTITION_DB ?= $(BUILD_DIR)/partition/final.odb
+PARTITION_ABSTRACT ?= $(BUILD_DIR)/partition/views/tracking_partition.lef
+TOP_DB ?= $(BUILD_DIR)/top/final.odb
+LAYOUT_OUT := $(BUILD_DIR)/checks/layout
+
+.PHONY: layout-targets-partition layout-targets-top layout-targets-fault bus-plan bus-plan-fault
+
+# The top's run also judges the SLVT share over the die, from the cell
+# counts that the partition's run leaves behind.
+layout-targets-partition:
+	@mkdir -p $(LAYOUT_OUT)
+	LEVEL=partition DB=$(PARTITION_DB) ABSTRACT=$(PARTITION_ABSTRACT) COUNTS=$(LAYOUT_OUT)/partition.counts \
+	    $(OPENROAD_RUN) checks/layout_targets.tcl
+
+layout-targets-top:
+	@mkdir -p $(LAYOUT_OUT)
+	LEVEL=top DB=$(TOP_DB) COUNTS=$(LAYOUT_OUT)/top.counts PARTITION_COUNTS=$(LAYOUT_OUT)/partition.counts \
+	    $(OPENROAD_RUN) checks/layout_targets.tcl
+
+layout-targets-fault:
+	@mkdir -p $(LAYOUT_OUT)/faults
+	DB=$(PARTITION_DB) OUT=$(LAYOUT_OUT)/faults/partition.odb \
+	    ABSTRACT=$(PARTITION_ABSTRACT) OUT_ABSTRACT=$(LAYOUT_OUT)/faults/partition.lef \
+	    $(OPENROAD_RUN) checks/faults/break_partition_layout.tcl > $(LAYOUT_OUT)/faults/break_partition.log 2>&1
+	DB=$(TOP_DB) OUT=$(LAYOUT_OUT)/faults/top.odb \
+	    $(OPENROAD_RUN) checks/faults/break_top_layout.tcl > $(LAYOUT_OUT)/faults/break_top.log 2>&1
+	@if LEVEL=partition DB=$(LAYOUT_OUT)/faults/partition.odb ABSTRACT=$(LAYOUT_OUT)/faults/partition.lef \
+	    COUNTS=$(LAYOUT_OUT)/faults/partition.counts \
+	    $(OPENROAD_RUN) checks/layout_targets.tcl > $(LAYOUT_OUT)/faults/partition_check.log 2>&1; then \
+	    echo "layout target check passed a broken partition"; exit 1; fi
+	@for item in slvt_share utilization signal_layers supply_layers reserved_tracks_routed reserved_tracks_abstract; do \
+	    grep -q "^FAIL $$item:" $(LAYOUT_OUT)/faults/partition_check.log || { echo "no failure of $$item on the broken partition"; exit 1; }; done
+	@if LEVEL=top DB=$(LAYOUT_OUT)/faults/top.odb PARTITION_COUNTS=$(LAYOUT_OUT)/faults/partition.counts \
+	    $(OPENROAD_RUN) checks/layout_targets.tcl > $(LAYOUT_OUT)/faults/top_check.log 2>&1; then \
+	    echo "layout target check passed a broken top"; exit 1; fi
+	@for item in slvt_share slvt_share_die signal_layers supply_only_layers partition_row partition_orientation \
+	        partition_mirror channel/0-1 pin_sides reserved_tracks_top; do \
+	    grep -q "^FAIL $$item:" $(LAYOUT_OUT)/faults/top_check.log || { echo "no failure of $$item on the broken top"; exit 1; }; done
+	@echo "layout target check fails on the broken partition and top, as it must"
+
+# Both levels are reported even when the first fails
+bus-plan:
+	@status=0; \
+	LEVEL=partition DB=$(PARTITION_DB) $(OPENROAD_RUN) checks/bus_plan.tcl || status=1; \
+	LEVEL=top DB=$(TOP_DB) $(OPENROAD_RUN) checks/bus_plan.tcl || status=1; \
+	exit $$status
+
+bus-plan-fault:
+	@mkdir -p $(LAYOUT_OUT)/faults
+	LEVEL=partition DB=$(PARTITION_DB) OUT=$(LAYOUT_OUT)/faults/bus_partition.odb \
+	    $(OPENROAD_RUN) checks/faults/break_bus_plan.tcl > $(LAYOUT_OUT)/faults/break_bus_partition.log 2>&1
+	LEVEL=top DB=$(TOP_DB) OUT=$(LAYOUT_OUT)/faults/bus_top.odb \
+	    $(OPENROAD_RUN) checks/faults/break_bus_plan.tcl > $(LAYOUT_OUT)/faults/break_bus_top.log 2>&1
+	@if LEVEL=partition DB=$(LAYOUT_OUT)/faults/bus_partition.odb \
+	    $(OPENROAD_RUN) checks/bus_plan.tcl > $(LAYOUT_OUT)/faults/bus_partition_check.log 2>&1; then \
+	    echo "bus plan check passed a broken partition"; exit 1; fi
+	@for item in station/records_output pins/records_forwarded pins/layer pins/pairs; do \
+	    grep -q "^FAIL $$item:" $(LAYOUT_OUT)/faults/bus_partition_check.log || { echo "no failure of $$item on the broken partition"; exit 1; }; done
+	@if LEVEL=top DB=$(LAYOUT_OUT)/faults/bus_top.odb \
+	    $(OPENROAD_RUN) checks/bus_plan.tcl > $(LAYOUT_OUT)/faults/bus_top_check.log 2>&1; then \
+	    echo "bus plan check passed a broken top"; exit 1; fi
+	@for item in station/configuration crossings/direct crossings/layers; do \
+	    grep -q "^FAIL $$item:" $(LAYOUT_OUT)/faults/bus_top_check.log || { echo "no failure of $$item on the broken top"; exit 1; }; done
+	@echo "bus plan check fails on the broken partition and top, as it must"
