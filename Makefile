@@ -140,3 +140,5 @@ FORCE:
 include flow/route.mk
 include tests.mk
 include checks/checks.mk
+include tests/scan/scan.mk
+include checks/flat.mk

@@ -166,11 +166,8 @@ if {$level eq "partition"} {
     set unpaired {}
     dict for {name height} $heights {
         if {![regexp {^o_(.*)$} $name -> rest]} continue
-        if {[regexp {^(res|meas)_(.*)$} $rest -> bus tail]} {
-            set partner s_${bus}_fwd_$tail
-        } else {
-            set partner s_$rest
-        }
+        # The outer partition's s_ pin of the same name is the far end of the net
+        set partner s_$rest
         if {![dict exists $heights $partner] || [dict get $heights $partner] != $height} {
             lappend unpaired $name
         }

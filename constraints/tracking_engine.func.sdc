@@ -48,8 +48,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports {meas_data* meas_valid}]
 # Test ports: a fifth of the period, so the enable still reaches the partitions in time
 set_input_delay {*}$core_outside -max 250 [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core_outside -max 250 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Each scan_out leaves a lockup latch, which opens on the falling edge, so
+# its budget counts from that edge.
+set_output_delay {*}$core_outside -clock_fall -max 250 [get_ports scan_out*]
+set_output_delay {*}$core_outside -clock_fall -min 0 [get_ports scan_out*]
 
 # AXI4-Lite slave
 set axi_outside [at_mean_arrival clk_axi]

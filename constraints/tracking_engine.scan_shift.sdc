@@ -37,11 +37,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 # Port budgets: half the shift period on every port
 set core_outside [at_mean_arrival clk]
 set core_inputs [get_ports {smp_data* smp_valid meas_ready scan_en test_mode scan_in*}]
-set core_outputs [get_ports {meas_data* meas_valid scan_out*}]
+set core_outputs [get_ports {meas_data* meas_valid}]
 set_input_delay {*}$core_outside -max 5000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 5000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Each scan_out leaves a lockup latch, which opens on the falling edge, so
+# its half of the period counts from that edge.
+set_output_delay {*}$core_outside -clock_fall -max 5000 [get_ports scan_out*]
+set_output_delay {*}$core_outside -clock_fall -min 0 [get_ports scan_out*]
 
 set axi_outside [at_mean_arrival clk_axi]
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]

@@ -31,8 +31,13 @@ if {![info exists ::timing_model] || !$::timing_model} {
 # Boundary budgets: every port is registered on both sides of the boundary
 set outside [at_mean_arrival clk]
 set boundary_inputs [get_ports -filter "direction == input" {s_* o_* strap_* scan_en scan_in*}]
-set boundary_outputs [all_outputs]
+set boundary_outputs [get_ports -filter "direction == output" {s_* o_*}]
 set_input_delay {*}$outside -max 500 $boundary_inputs
 set_input_delay {*}$outside -min 0 $boundary_inputs
 set_output_delay {*}$outside -max 500 $boundary_outputs
 set_output_delay {*}$outside -min 0 $boundary_outputs
+
+# Each scan_out leaves a lockup latch, which opens on the falling edge, so
+# its budget counts from that edge.
+set_output_delay {*}$outside -clock_fall -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -clock_fall -min 0 [get_ports scan_out*]

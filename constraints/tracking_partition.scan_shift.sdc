@@ -31,8 +31,13 @@ if {![info exists ::timing_model] || !$::timing_model} {
 # Port budgets: half the shift period on every port
 set outside [at_mean_arrival clk]
 set data_inputs [get_ports -filter "direction == input" {s_* o_* strap_* scan_en scan_in*}]
-set data_outputs [all_outputs]
+set data_outputs [get_ports -filter "direction == output" {s_* o_*}]
 set_input_delay {*}$outside -max 5000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 5000 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
+
+# Each scan_out leaves a lockup latch, which opens on the falling edge, so
+# its half of the period counts from that edge.
+set_output_delay {*}$outside -clock_fall -max 5000 [get_ports scan_out*]
+set_output_delay {*}$outside -clock_fall -min 0 [get_ports scan_out*]

@@ -8,6 +8,9 @@ read_verilog $level_dir/synth.v
 link_design $design_name
 read_sdc $::env(SDC_FILE)
 
+# Scan flops first, so that the core is sized for them
+source $flow_dir/scan_swap.tcl
+
 # Core size from the synthesized cell area
 set cell_area 0.0
 set memory_area 0.0
@@ -90,12 +93,10 @@ foreach {inst side} [list $polynomial_buffer north $subintegration_buffer south]
 }
 
 # Ports
-# Each o_ port lies at the height of its s_ partner. o_res_* and o_meas_*
-# pair with the forwarded s_res_fwd_* and s_meas_fwd_*.
+# Each o_ port lies at the height of the s_ port of the same name, which is
+# the pin its net meets on the outer partition, so the crossing is straight.
+# The forwarded buses make their jog inside the partition, across a station.
 proc partner_of {west_name} {
-    if {[regexp {^o_(res|meas)_(.*)$} $west_name -> bus rest]} {
-        return s_${bus}_fwd_$rest
-    }
     return s_[string range $west_name 2 end]
 }
 

@@ -8,6 +8,9 @@ read_verilog $level_dir/synth.v
 link_design $design_name
 read_sdc $::env(SDC_FILE)
 
+# Scan flops first, so that the spine is sized for them
+source $flow_dir/scan_swap.tcl
+
 set site_width 0.054
 set row_height 0.270
 

@@ -13,9 +13,11 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1
+source $flow_dir/stations.tcl
+source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 
-# New buffers join the supply nets
+# New buffers and lockup latches join the supply nets
 global_connect
 write_stage global_place
 

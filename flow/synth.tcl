@@ -40,6 +40,12 @@ read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $design_name
 
+# Station registers stay apart even where synthesis finds them equal, because
+# each copy is placed at its own end of a bus
+foreach pattern $kept_registers {
+    setattr -set keep 1 w:$pattern {%ci1:+$dff,$sdff,$dffe,$sdffe,$sdffce[Q]} {t:$*dff*} %i
+}
+
 # Generic synthesis without ABC; prefix adders for the carry chains
 synth -top $design_name -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge

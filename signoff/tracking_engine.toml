@@ -57,3 +57,10 @@ output_ns = [0.0, 0.25]
 [[rebuilt]]
 built = "build/top/bumps.toml"
 committed = "signoff/tracking_engine.bumps.toml"
+
+# Lockup latches: one at each chain end ahead of scan_out, and one wherever a
+# chain passes from clk to clk_axi, so the next element captures half a cycle later.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains (DLLx1, transparent while their clock is low), stitched after global placement"

@@ -70,3 +70,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after synthesis; functional mode holds scan_en low"
+
+# One lockup latch closes each chain ahead of scan_out, so that the next
+# element, in the neighbour or the top, captures half a cycle after it.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the chain ends (DLLx1, transparent while clk is low), stitched with the scan chains"

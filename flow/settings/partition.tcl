@@ -4,6 +4,9 @@ set design_name tracking_partition
 set parameters [list LANES $::env(LANES)]
 set blackboxes $macro_names
 
+# Synthesis: registers kept apart from equal ones
+set kept_registers {*.o_cfg_req_*}
+
 # Floorplan
 set core_utilization 0.54
 set growth_allowance 0.15
@@ -22,6 +25,10 @@ set reserved_pitch 0.064
 set reserved_track_step 3
 
 # Placement
+# Bus stations are held to the strip along the spine edge (doc/bus_plan.rst)
+set station_regions [list \
+    [list spine_edge {east 8.0} {o_smp_* u_sample_station.station_b* o_corr_* u_correction_station.station_b*
+        s_res_* s_meas_* o_meas_ready_reg u_measurement_fifo.u_outer_skid.* o_cfg_req_* s_cfg_resp_*}]]
 set place_density 0.65
 set setup_margin 0
 

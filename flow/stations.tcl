@@ -1,0 +1,89 @@
+# Bus stations into their regions, sourced by the global placement stage
+#
+# The placer ignores region constraints, so it puts a station's registers
+# near their loads, up to a partition width from the spine. After global
+# placement we move each station register into its region of the bus plan,
+# fix it there, and place the rest again incrementally so that the logic
+# around it follows. Detailed placement then legalizes the stations.
+
+proc station_box {spec} {
+    global partition_master
+    set core [[block] getCoreArea]
+    set xmin [microns [$core xMin]]
+    set xmax [microns [$core xMax]]
+    set ymin [microns [$core yMin]]
+    set ymax [microns [$core yMax]]
+    lassign $spec kind value
+    switch $kind {
+        east {
+            # A strip along the spine edge of the partition
+            return [list [expr {$xmax - $value}] $ymin $xmax $ymax]
+        }
+        third {
+            # One third of the spine's height, between the inner partitions
+            set centre [expr {($xmin + $xmax) / 2}]
+            set west $xmin
+            set east $xmax
+            foreach inst [instances_of $partition_master] {
+                set box [$inst getBBox]
+                if {[microns [$box xMax]] <= $centre} {
+                    set west [expr {max($west, [microns [$box xMax]])}]
+                } else {
+                    set east [expr {min($east, [microns [$box xMin]])}]
+                }
+            }
+            set height [expr {($ymax - $ymin) / 3}]
+            return [list $west [expr {$ymin + $value * $height}] $east [expr {$ymin + ($value + 1) * $height}]]
+        }
+    }
+    error "unknown station region $spec"
+}
+
+set moved_stations {}
+set handle [open $report_dir/stations.txt w]
+foreach region $station_regions {
+    lassign $region name spec patterns
+    lassign [station_box $spec] xlo ylo xhi yhi
+    # Keep clear of the region's edges by a row and a few sites
+    set margin 1.0
+    set count 0
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set inst_name [$inst getName]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                set matched 1
+                break
+            }
+        }
+        if {!$matched} continue
+        incr count
+        lassign [$inst getLocation] x y
+        set width [microns [[$inst getMaster] getWidth]]
+        set x_um [microns $x]
+        set y_um [microns $y]
+        set new_x [expr {min(max($x_um, $xlo + $margin), $xhi - $margin - $width)}]
+        set new_y [expr {min(max($y_um, $ylo + $margin), $yhi - $margin)}]
+        if {$new_x != $x_um || $new_y != $y_um} {
+            $inst setLocation [dbu $new_x] [dbu $new_y]
+            incr moved
+        }
+        $inst setPlacementStatus FIRM
+        lappend moved_stations $inst
+    }
+    puts $handle [format "%-14s %4d registers, %4d moved into x %.1f-%.1f um, y %.1f-%.1f um" \
+        $name $count $moved $xlo $xhi $ylo $yhi]
+    if {!$count} {
+        error "station region $name matches no register"
+    }
+}
+close $handle
+
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density \
+    -pad_left 1 -pad_right 1
+
+foreach inst $moved_stations {
+    $inst setPlacementStatus PLACED
+}
