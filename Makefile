@@ -142,3 +142,4 @@ include tests.mk
 include checks/checks.mk
 include tests/scan/scan.mk
 include checks/flat.mk
+include flow/scan.mk

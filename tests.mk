@@ -2,22 +2,31 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+CI_JOBS ?= 4
 CHECK_OUT := $(BUILD_DIR)/checks
 
-.PHONY: ci lock function-partition function-top cases-check floorplan-targets floorplan-targets-fault early-partition early-top
+.PHONY: ci ci-groups lock function-partition function-top cases-check floorplan-targets floorplan-targets-fault early-partition early-top
 
-ci: lock cases-check reset-four-state function-top function-partition check-partition floorplan-targets floorplan-targets-fault early-partition early-top
+# The quick checks go first. The other groups share nothing but flow stages, so
+# they run side by side, and the function groups, which need only the sources,
+# overlap the partition's synthesis and global placement. That chain, ending in
+# early-partition, is the longest, so it is listed first.
+ci: lock cases-check
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-groups
+
+ci-groups: early-partition function-top function-partition check-partition floorplan-targets \
+    floorplan-targets-fault early-top reset-four-state
 
 lock:
 	$(SIGNOFF) lock
 
-# Bench, coverage of the design's rules and mutants on RTL, one output folder each
+# Bench, coverage, design rules and mutants on RTL, one output folder each
 function-top:
-	$(SIGNOFF) run signoff/tracking_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/tracking_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(BUILD_DIR)/signoff/ci-function-top
 
 function-partition:
-	$(SIGNOFF) run signoff/tracking_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/tracking_partition.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(BUILD_DIR)/signoff/ci-function-partition
 
 # The committed cases equal what their generator writes

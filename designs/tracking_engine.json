@@ -43,6 +43,7 @@
       "+test=code_periods",
       "+test=corrections",
       "+test=gaps",
+      "+test=limits",
       "+test=bank_swap",
       "+test=backpressure",
       "+test=core_reset",

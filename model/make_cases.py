@@ -24,11 +24,20 @@ MAX_WRITES = 1200
 MAX_LINES = 12000
 DEFAULT_LANES = 6
 SPACED_AMPLITUDE = 1.0
+DRIFT_MAX = (1 << 23) - 1
+
+# Code rates in 2^-32 chips a sample. Loaded lanes stay below the specification's
+# limit of 0.375, band lanes run just above it, and fast lanes need more than the
+# one word of 128 chips in 32 cycles that their fetch slot can bring.
+CODE_RATE_LIMIT = 0.375
+BAND_RATE = 0.4314
+FAST_RATE = 0.6
 
 
 class LaneSignal:
     def __init__(self, partition, slot, doppler, code_chip, code_fraction, amplitude=0.35,
-                 bank0_error_hz=0.0):
+                 bank0_error_hz=0.0, code_rate=None, boundary_sample=None, enabled=True,
+                 tolerant=False, code_style=None):
         self.partition = partition
         self.slot = slot
         self.doppler = doppler
@@ -36,11 +45,17 @@ class LaneSignal:
         self.code_fraction = code_fraction
         self.amplitude = amplitude
         self.bank0_error_hz = bank0_error_hz
+        self.code_rate = code_rate
+        self.boundary_sample = boundary_sample
+        self.enabled = enabled
+        self.tolerant = tolerant
+        self.code_style = code_style
 
 
 class Case:
     def __init__(self, name, seed, summary, lanes, epochs, drift_hz, gain, threshold,
-                 events=(), gap_fraction=0.0, rates_change=False, compact_codes=False):
+                 events=(), gap_fraction=0.0, rates_change=False, compact_codes=False,
+                 thresholds=None, fast_lanes=(), prediction_offset=0, expect=(), prompt_shift=None):
         self.name = name
         self.seed = seed
         self.summary = summary
@@ -53,6 +68,14 @@ class Case:
         self.gap_fraction = gap_fraction
         self.rates_change = rates_change
         self.compact_codes = compact_codes
+        self.thresholds = dict(thresholds or {})
+        self.fast_lanes = dict(fast_lanes)
+        self.prediction_offset = prediction_offset
+        self.expect = set(expect)
+        self.prompt_shift = prompt_shift
+
+    def partition_threshold(self, partition):
+        return self.thresholds.get(partition, self.threshold)
 
     @property
     def words(self):
@@ -88,6 +111,51 @@ def spaced_lanes(slots, seed, starts=None):
                                             ((channel * 0x9E3779B1 + seed) & 0xFF) << 24))
         lanes.append(LaneSignal(p, s, (doppler, rate, 0.0, 0.0), chip, fraction, amplitude=SPACED_AMPLITUDE))
     return lanes
+
+
+def rate_units(chips_per_sample):
+    # An odd rate puts a set bit below bit 7 of every multiple, so a sample placed on a
+    # half-chip boundary is reached through a carry that ripples from the low bits.
+    return int(round(chips_per_sample * 2.0 ** 32)) | 1
+
+
+def limit_lanes(seed, lanes):
+    """Every partition has one fast lane, one band lane and loaded lanes in its other slots.
+
+    The slots move with the partition, so each lane slot holds each role somewhere. Loaded
+    lanes run at code rates from 0.30 to just below the limit, with low bits that differ
+    from lane to lane, and sample j = 1 + (4 + s + p) mod 7 of word 0 sits on a half-chip
+    boundary.
+    """
+    result = []
+    fast = {}
+    index = 0
+    count = 4 * (lanes - 1)
+    for p in range(4):
+        fast_slot = (p + 1) % lanes
+        band_slot = (p + 2) % lanes
+        fast[(p, fast_slot)] = rate_units(FAST_RATE)
+        for s in range(lanes):
+            if s == fast_slot:
+                continue
+            channel = 8 * p + s
+            doppler = 1000.0 * (index - count // 2) + 5.0 * ((channel + seed) % 5) - 40.0
+            drift_rate = ((channel * 7 + seed) % 9 - 4) * 0.3
+            chip = (channel * 523 + seed * 101) % model.CODE_LENGTH
+            fraction = ((channel * 0x9E3779B1 + seed) & 0xFF) << 24
+            if s == band_slot:
+                rate = rate_units(BAND_RATE + 0.001 * p)
+                lane = LaneSignal(p, s, (doppler, drift_rate, 0.0, 0.0), chip, fraction,
+                                  amplitude=SPACED_AMPLITUDE, code_rate=rate, enabled=False,
+                                  tolerant=True, code_style="alternating")
+            else:
+                rate = rate_units(0.30 + 0.0745 * ((channel * 37 + seed) % 23) / 23.0)
+                lane = LaneSignal(p, s, (doppler, drift_rate, 0.0, 0.0), chip, fraction,
+                                  amplitude=SPACED_AMPLITUDE, code_rate=rate)
+            lane.boundary_sample = 1 + (4 + s + p) % 7
+            result.append(lane)
+            index += 1
+    return result, fast
 
 
 def define_cases():
@@ -145,12 +213,38 @@ def define_cases():
          LaneSignal(2, 1, (305.0, -1.5, 0.0, 0.0), 3500, 0xF0000000)],
         epochs=8, drift_hz=110.0, gain=256, threshold=200, gap_fraction=0.3))
 
+    saturation_start = DRIFT_MAX - 24576
+    limit_signals, fast = limit_lanes(64, DEFAULT_LANES)
+    cases.append(Case(
+        "limits", 64,
+        "Code rates at the limits of the code fetch. In every partition the loaded lanes run at "
+        "0.30 to 0.374 chips a sample, a band lane at 0.431 to 0.434 (above the limit of 0.375, "
+        "where its fetches can fall behind) and a fast lane at 0.6 (more than one 128-chip word "
+        "in the 32 cycles between two fetch slots). The band lane is loaded but disabled, and the "
+        "testbench accepts other correlations from it only when its underrun bit is set. Its code "
+        "words alternate in bits [31:0], so a chip taken from the wrong word is always wrong. The "
+        "fast lane is not loaded and must set its underrun bit, and every other loaded lane must "
+        "keep it clear. Sample j = 1 + (4 + s + p) mod 7 of word 0 of every loaded lane sits "
+        "exactly on a half-chip boundary, and the two chips it separates differ. THRESHOLD of "
+        "partition 2 is above every peak, so the slot-0 step has exactly three valid residuals. "
+        "The host sets DRIFT_CARRIER to %d in epoch 0, which the predictions allow for, and the "
+        "slot-0 update saturates the estimate at %d. Samples of epoch 3 are changed so that the "
+        "sub-integration of P1 slot 0 moves by (236, -1), which puts the real product of the "
+        "last butterfly of its peak bin 2 below a multiple of 2^14." % (saturation_start, DRIFT_MAX),
+        limit_signals,
+        epochs=8, drift_hz=60.0, gain=256, threshold=200, compact_codes=True,
+        thresholds={2: 0xFFFFF}, fast_lanes=fast, prediction_offset=saturation_start,
+        events=[(208, "carrier", saturation_start)], expect=("saturation", "three_valid", "rounding"),
+        prompt_shift=((1, 0, 3), (236, -1))))
+
     return cases
 
 
 # Host prediction
 
-def prediction_coefficients(doppler, offset_hz=0.0):
+def prediction_coefficients(doppler, offset_hz=0.0, code_rate=None, correction=0):
+    """Carrier and code coefficients; correction is a Dc that the host will set and the
+    prediction allows for."""
     f0, f1, f2, f3 = doppler
     f0 += offset_hz
     carrier = (f0 * RATE_UNIT,
@@ -159,8 +253,13 @@ def prediction_coefficients(doppler, offset_hz=0.0):
                f3 * EPOCH_SECONDS ** 3 * RATE_UNIT * 2.0 ** 48)
     code = ((CHIP_RATE + f0 / CARRIER_PER_CODE) * RATE_UNIT,) + tuple(
         c / CARRIER_PER_CODE for c in carrier[1:])
-    return ([int(round(c)) & model.MASK32 for c in carrier],
-            [int(round(c)) & model.MASK32 for c in code])
+    carrier = [int(round(c)) for c in carrier]
+    code = [int(round(c)) for c in code]
+    if code_rate is not None:
+        code[0] = code_rate
+    carrier[0] -= correction
+    code[0] -= (correction * 681) >> 20
+    return ([c & model.MASK32 for c in carrier], [c & model.MASK32 for c in code])
 
 
 # Signal
@@ -170,13 +269,36 @@ def doppler_integral(doppler, drift_hz, t):
     return (f0 + drift_hz) * t + f1 * t ** 2 / 2 + f2 * t ** 3 / 3 + f3 * t ** 4 / 4
 
 
-def make_code(rng, compact):
+def make_code(rng, style):
     code = rng.integers(0, 2, model.CODE_LENGTH, dtype=np.int64)
-    # Words 1 to 30 take bits [95:0] of word 0, so part 3 alone writes them
-    if compact:
+    # Compact: words 1 to 30 take bits [95:0] of word 0, so part 3 alone writes them.
+    # Alternating: they take bits [95:32], and the odd words up to 31 take bits [31:0]
+    # inverted, so a chip read from the word before instead of the next one is always wrong.
+    if style == "compact":
         for w in range(1, model.CODE_WORDS - 1):
             code[128 * w:128 * w + 96] = code[0:96]
+    elif style == "alternating":
+        for w in range(1, model.CODE_WORDS):
+            if w < model.CODE_WORDS - 1:
+                code[128 * w + 32:128 * w + 96] = code[32:96]
+            code[128 * w:128 * w + 32] = code[0:32] ^ (w & 1)
     return code
+
+
+def place_on_boundary(lane, code, rate):
+    """Start fraction that puts sample j of word 0 exactly on a half-chip boundary.
+
+    The low 31 bits of fraction + j * rate are then zero, so the sample's adder carries from
+    the lowest set bit of j * rate all the way up. The chip that the boundary starts is made
+    to differ from the one before it, so a sample placed half a chip early changes the
+    correlations.
+    """
+    j = lane.boundary_sample
+    lane.code_fraction = ((-j * rate) % (1 << 31)) | (lane.code_fraction & (1 << 31))
+    point = lane.code_fraction + j * rate
+    chip = (lane.code_chip + ((point >> 31) + 1) // 2) % model.CODE_LENGTH
+    if code[chip] == code[chip - 1]:
+        code[chip] ^= 1
 
 
 def code_memory_words(code):
@@ -205,8 +327,13 @@ def make_samples(case, codes, words, rng):
         lane.carrier_phase0 = int(rng.integers(0, 1 << 32))
         cycles = lane.carrier_phase0 / 2.0 ** 32 + lane.phase_offset + doppler_integral(
             lane.doppler, case.drift_hz, t)
-        chips = (lane.code_chip + lane.code_fraction / 2.0 ** 32 + CHIP_RATE * t
-                 + doppler_integral(lane.doppler, case.drift_hz, t) / CARRIER_PER_CODE)
+        if lane.code_rate is None:
+            chips = (lane.code_chip + lane.code_fraction / 2.0 ** 32 + CHIP_RATE * t
+                     + doppler_integral(lane.doppler, case.drift_hz, t) / CARRIER_PER_CODE)
+        else:
+            chips = (lane.code_chip + lane.code_fraction / 2.0 ** 32 + lane.code_rate / 2.0 ** 32 * n
+                     + (doppler_integral(lane.doppler, case.drift_hz, t) - lane.doppler[0] * t)
+                     / CARRIER_PER_CODE)
         index = np.floor(chips).astype(np.int64) % model.CODE_LENGTH
         replica = 1.0 - 2.0 * codes[(lane.partition, lane.slot)][index]
         signal += lane.amplitude * replica * np.exp(2j * np.pi * cycles)
@@ -242,6 +369,8 @@ def layout_stream(case, data, rng):
             kind, argument = pending.pop(word)
             if kind == "drift":
                 events.append((len(lines), model.TOP_DRIFT_CARRIER, drift_units(argument) & model.MASK32))
+            elif kind == "carrier":
+                events.append((len(lines), model.TOP_DRIFT_CARRIER, argument & model.MASK32))
             else:
                 events.append((len(lines), model.TOP_CONTROL, 2))
             lines.extend([(False, 0)] * EVENT_GAP)
@@ -289,15 +418,18 @@ def configuration_writes(case, lanes, codes, coefficients):
                         low_held = carrier[i]
                     writes.append((address + 4, code[i]))
 
-        # Unused slots get zero rates so that their fetches stay defined. One low-half
-        # write clears the holding register, and every high-half write then stores zero.
+        # Unused slots get zero rates so that their fetches stay defined, and a fast lane
+        # only its constant code rate. One low-half write clears the holding register, and
+        # the high-half writes then store the code coefficients.
         idle_slots = [s for s in range(lanes) if s not in loaded_slots]
-        if idle_slots and (low_held != 0 or not case.compact_codes):
-            writes.append((base + 0x1000 + 8 * (32 * case.banks[0] + 4 * idle_slots[0]), 0))
+        if idle_slots:
+            if low_held != 0 or not case.compact_codes:
+                writes.append((base + 0x1000 + 8 * (32 * case.banks[0] + 4 * idle_slots[0]), 0))
             for bank in case.banks:
                 for s in idle_slots:
                     for i in range(4):
-                        writes.append((base + 0x1000 + 8 * (32 * bank + 4 * s + i) + 4, 0))
+                        rate = case.fast_lanes.get((p, s), 0) if i == 0 else 0
+                        writes.append((base + 0x1000 + 8 * (32 * bank + 4 * s + i) + 4, rate))
 
         for lane in loaded:
             registers = base + model.LANE_REGISTERS + 16 * lane.slot
@@ -305,8 +437,9 @@ def configuration_writes(case, lanes, codes, coefficients):
             writes.append((registers + 4, lane.code_chip))
             writes.append((registers + 8, lane.code_fraction))
 
-        writes.append((base + model.CHANNEL_ENABLE, sum(1 << s for s in loaded_slots)))
-        writes.append((base + model.THRESHOLD, case.threshold))
+        enabled = sum(1 << lane.slot for lane in loaded if lane.enabled)
+        writes.append((base + model.CHANNEL_ENABLE, enabled))
+        writes.append((base + model.THRESHOLD, case.partition_threshold(p)))
 
     return writes
 
@@ -321,13 +454,47 @@ def check_case(case, engine, lines, events, writes):
         problems.append("%d sample lines" % len(lines))
 
     loaded = {(lane.partition, lane.slot) for lane in case.lanes}
+    enabled = {(lane.partition, lane.slot) for lane in case.lanes if lane.enabled}
     for p, s, epoch, result in engine.correlation_log:
         if (p, s) in loaded and result is None:
             problems.append("P%d slot %d unknown in epoch %d" % (p, s, epoch))
+
+    # Enabled lanes give valid residuals, except where THRESHOLD is set above every peak
+    valid_counts = {}
     for cycle, p, s, epoch, residual in engine.residual_log:
-        if (p, s) in loaded and (residual is None or not residual["ok"]):
-            peak = residual["magnitude"] if residual else "unknown"
+        if (p, s) not in enabled:
+            continue
+        ok = residual is not None and residual["ok"]
+        peak = residual["magnitude"] if residual else "unknown"
+        if case.partition_threshold(p) == case.threshold and not ok:
             problems.append("P%d slot %d residual of epoch %d not ok (peak %s)" % (p, s, epoch, peak))
+        if case.partition_threshold(p) != case.threshold and ok:
+            problems.append("P%d slot %d residual of epoch %d reaches THRESHOLD" % (p, s, epoch))
+        valid_counts[cycle] = valid_counts.get(cycle, 0) + int(ok)
+    if "three_valid" in case.expect and 3 not in valid_counts.values():
+        problems.append("no drift step with exactly three valid residuals")
+    if "rounding" in case.expect:
+        partition, slot, epoch = case.prompt_shift[0]
+        if rounding_product(engine, partition, slot, epoch) < (1 << 14) - 4:
+            problems.append("P%d slot %d: the peak's last product is not just below a multiple of 2^14"
+                            % (partition, slot))
+    if "saturation" in case.expect:
+        loads = [r for r in engine.records if r.value >> 61 == model.RECORD_RATE_LOAD and not r.free_stamp]
+        if not any(model.to_signed(r.value >> 34, 24) == DRIFT_MAX for r in loads):
+            problems.append("the drift estimate never saturates")
+
+    # Loaded lanes below the limit, fast lanes above what one fetch slot brings
+    for p, s, epoch, prediction in engine.prediction_log:
+        if prediction is None:
+            if (p, s) in loaded or (p, s) in case.fast_lanes:
+                problems.append("P%d slot %d has no prediction in epoch %d" % (p, s, epoch))
+            continue
+        rate = (prediction[1] & model.MASK32) / 2.0 ** 32
+        tolerant = any(lane.tolerant for lane in case.lanes if (lane.partition, lane.slot) == (p, s))
+        if (p, s) in loaded and not tolerant and rate >= CODE_RATE_LIMIT:
+            problems.append("P%d slot %d code rate %.4f in epoch %d" % (p, s, rate, epoch))
+        if (p, s) in case.fast_lanes and rate <= 0.5:
+            problems.append("P%d slot %d fast lane at %.4f in epoch %d" % (p, s, rate, epoch))
 
     if case.rates_change:
         carrier = {}
@@ -396,11 +563,28 @@ def case_description(case, lanes, lines, events, writes, engine, coefficients):
     text += loaded_lane_rows(case, coefficients)
     common = ("Common clock drift %.1f Hz (%d carrier units), DRIFT_GAIN %d, THRESHOLD %d."
               % (case.drift_hz, drift_units(case.drift_hz), case.gain, case.threshold))
-    if len(case.lanes) < model.PARTITIONS * lanes:
+    for p, value in sorted(case.thresholds.items()):
+        common += " THRESHOLD of partition %d is %d." % (p, value)
+    if len(case.lanes) + len(case.fast_lanes) < model.PARTITIONS * lanes:
         common += (" Every other lane slot below LANES has zero polynomials and unknown code "
                    "memory, so its correlation and residual records are header-only (flag bit 2) "
                    "and its CHANNEL_ENABLE bit is clear.")
     text += ["", common]
+
+    rates = [lane for lane in case.lanes if lane.code_rate is not None]
+    if rates:
+        text += ["", "Code rates of the loaded lanes (chips a sample, sample on a half-chip boundary):"]
+        for lane in rates:
+            role = ", band lane, disabled" if lane.tolerant else ""
+            text.append("  P%d slot %d: %.4f, sample %d%s" % (lane.partition, lane.slot,
+                                                            lane.code_rate / 2.0 ** 32,
+                                                            lane.boundary_sample, role))
+    if case.fast_lanes:
+        text += ["", "Fast lanes (no code memory, zero carrier polynomial, code a0 only):"]
+        for (p, s), rate in sorted(case.fast_lanes.items()):
+            text.append("  P%d slot %d: %.4f chips a sample" % (p, s, rate / 2.0 ** 32))
+        text.append("status.hex gives, for each partition, the band lanes and the underrun bits "
+                    "that must be set and clear after the replay.")
 
     if events:
         text += ["", "Host events (line, register, value):"]
@@ -433,16 +617,25 @@ def generate(case, lanes, directory):
         if lane.slot >= lanes:
             raise ValueError("%s: slot %d needs LANES above %d" % (case.name, lane.slot, lanes))
 
-    codes = {(lane.partition, lane.slot): make_code(rng_codes, case.compact_codes) for lane in case.lanes}
-    data = make_samples(case, codes, case.words, rng_signal)
-    lines, events = layout_stream(case, data, rng_stream)
+    style = "compact" if case.compact_codes else "random"
+    codes = {(lane.partition, lane.slot): make_code(rng_codes, lane.code_style or style) for lane in case.lanes}
 
     coefficients = {}
     for lane in case.lanes:
         for bank in case.banks:
             error = lane.bank0_error_hz if bank == 0 else 0.0
-            coefficients[(lane.partition, lane.slot, bank)] = prediction_coefficients(lane.doppler, error)
+            coefficients[(lane.partition, lane.slot, bank)] = prediction_coefficients(
+                lane.doppler, error, lane.code_rate, case.prediction_offset)
+        # Word 0 runs at P(0) with no correction, which is code a0
+        if lane.boundary_sample is not None:
+            place_on_boundary(lane, codes[(lane.partition, lane.slot)],
+                              coefficients[(lane.partition, lane.slot, 0)][1][0])
+
+    data = make_samples(case, codes, case.words, rng_signal)
+    lines, events = layout_stream(case, data, rng_stream)
     writes = configuration_writes(case, lanes, codes, coefficients)
+    if case.prompt_shift:
+        shift_prompt(lanes, writes, lines, events, *case.prompt_shift)
 
     engine = model.Engine(lanes)
     engine.run(writes, lines, events)
@@ -459,9 +652,101 @@ def generate(case, lanes, directory):
              ["%08X%04X%08X" % e for e in events], "F" * 20)
     hex_file(os.path.join(directory, "expected.hex"),
              [r.hex_line() for r in engine.records], "F" * 17)
+    if case.fast_lanes or any(lane.tolerant for lane in case.lanes):
+        hex_file(os.path.join(directory, "status.hex"), status_rows(case), "F" * 7)
     with open(os.path.join(directory, "case.txt"), "w") as handle:
         handle.write(case_description(case, lanes, lines, events, writes, engine, coefficients))
     return engine, lines, writes
+
+
+def shift_prompt(lanes, writes, lines, events, target, shift):
+    """Change samples of one epoch so that one lane's sub-integration moves by shift.
+
+    A first run records the lane's NCO state at every word of the epoch. Then each sample in
+    turn takes the level pair that brings the lane's prompt sums closest to the target, until
+    both sums are reached. The lane's rates do not depend on its samples within the epoch, so
+    the recorded states stay valid.
+    """
+    partition, slot, epoch = target
+    engine = model.Engine(lanes)
+    lane = engine.partitions[partition].lanes[slot]
+    states = []
+    process_word = lane.process_word
+
+    def record(samples, carrier_rate, code_rate):
+        states.append((lane.carrier_phase, carrier_rate, lane.code_chip, lane.code_fraction, code_rate))
+        process_word(samples, carrier_rate, code_rate)
+
+    lane.process_word = record
+    engine.run(writes, lines, events)
+    valid = [i for i, (v, _) in enumerate(lines) if v]
+    first = epoch * model.WORDS_PER_EPOCH
+
+    levels = (1, 3, -1, -3)
+    remaining = [2 * shift[0], 2 * shift[1]]
+    for word in range(first, first + model.WORDS_PER_EPOCH):
+        if remaining == [0, 0]:
+            break
+        theta, carrier_rate, chip, fraction, code_rate = states[word]
+        line = valid[word]
+        data = lines[line][1]
+        for j in range(model.SAMPLES_PER_WORD):
+            octant = ((theta + j * carrier_rate) & model.MASK32) >> 29
+            cosine, sine = model.COSINE[octant], model.SINE[octant]
+            replica = lane.code[(chip + ((fraction + j * code_rate) >> 32)) % model.CODE_LENGTH]
+            i, q = model.decode_word(data)[j]
+            old = (replica * (i * cosine + q * sine), replica * (q * cosine - i * sine))
+            best = None
+            for code_i in range(4):
+                for code_q in range(4):
+                    i2, q2 = levels[code_i], levels[code_q]
+                    change = (replica * (i2 * cosine + q2 * sine) - old[0],
+                              replica * (q2 * cosine - i2 * sine) - old[1])
+                    error = abs(remaining[0] - change[0]) + abs(remaining[1] - change[1])
+                    if best is None or error < best[0]:
+                        best = (error, code_i | code_q << 2, change)
+            _, nibble, change = best
+            data = (data & ~(0xF << (4 * j))) | (nibble << (4 * j))
+            remaining = [remaining[0] - change[0], remaining[1] - change[1]]
+        lines[line] = (True, data)
+    if remaining != [0, 0]:
+        raise RuntimeError("P%d slot %d epoch %d: prompt shift not reached" % target)
+
+
+def rounding_product(engine, partition, slot, epoch):
+    """Real product of the peak bin's last butterfly in one FFT, modulo 2^14."""
+    values = [engine.partitions[partition].subintegrations[slot].get(epoch - 31 + n, (0, 0))
+              for n in range(model.FFT_POINTS)]
+    peak, _ = model.find_peak(model.fft32(values))
+    a = [values[model.bit_reverse5(i)] for i in range(model.FFT_POINTS)]
+    for stage in range(1, 6):
+        h = 1 << (stage - 1)
+        step = model.FFT_POINTS >> stage
+        for group in range(0, model.FFT_POINTS, 2 * h):
+            for j in range(h):
+                wr, wi = model.TWIDDLES[j * step]
+                ur, ui = a[group + j]
+                vr, vi = a[group + j + h]
+                product = vr * wr - vi * wi
+                if stage == 5 and peak % 16 == j:
+                    return product % (1 << 14)
+                tr = product >> 14
+                ti = (vr * wi + vi * wr) >> 14
+                a[group + j] = ((ur + tr) >> 1, (ui + ti) >> 1)
+                a[group + j + h] = ((ur - tr) >> 1, (ui - ti) >> 1)
+    return None
+
+
+def status_rows(case):
+    """Underrun bits of LANE_STATUS after the replay, one row a partition:
+    {partition, tolerant lanes, bits that must be set, bits that must be clear}."""
+    rows = []
+    for p in range(model.PARTITIONS):
+        tolerant = sum(1 << lane.slot for lane in case.lanes if lane.partition == p and lane.tolerant)
+        clear = sum(1 << lane.slot for lane in case.lanes if lane.partition == p and not lane.tolerant)
+        fast = sum(1 << s for (q, s) in case.fast_lanes if q == p)
+        rows.append("%X%02X%02X%02X" % (p, tolerant, fast, clear))
+    return rows
 
 
 def main():
