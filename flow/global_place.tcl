@@ -13,7 +13,11 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1
-source $flow_dir/stations.tcl
+# The top's stations stay where the placer puts them: holding them to thirds
+# of the spine made the second placement diverge (GPL-0305)
+if {[info exists station_regions]} {
+    source $flow_dir/stations.tcl
+}
 source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 

@@ -64,8 +64,21 @@ foreach region $station_regions {
         set width [microns [[$inst getMaster] getWidth]]
         set x_um [microns $x]
         set y_um [microns $y]
-        set new_x [expr {min(max($x_um, $xlo + $margin), $xhi - $margin - $width)}]
-        set new_y [expr {min(max($y_um, $ylo + $margin), $yhi - $margin)}]
+        # Registers from outside are spread over a band inside the edge they
+        # cross, since a line of fixed cells stops the placer (GPL-0305)
+        set band [expr {($moved % 8) * 0.6}]
+        set new_x $x_um
+        set new_y $y_um
+        if {$x_um < $xlo + $margin} {
+            set new_x [expr {$xlo + $margin + $band}]
+        } elseif {$x_um > $xhi - $margin - $width} {
+            set new_x [expr {$xhi - $margin - $width - $band}]
+        }
+        if {$y_um < $ylo + $margin} {
+            set new_y [expr {$ylo + $margin + $band}]
+        } elseif {$y_um > $yhi - $margin} {
+            set new_y [expr {$yhi - $margin - $band}]
+        }
         if {$new_x != $x_um || $new_y != $y_um} {
             $inst setLocation [dbu $new_x] [dbu $new_y]
             incr moved

@@ -64,3 +64,16 @@ committed = "signoff/tracking_engine.bumps.toml"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains (DLLx1, transparent while their clock is low), stitched after global placement"
+
+# In shift mode test_mode bypasses the reset synchronizers, so the raw resets
+# reach their registers directly. Both are held inactive while the chains shift.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode bypasses the reset synchronizers; both resets are held inactive during shift"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"

@@ -25,13 +25,6 @@ set min_clock_layer M4
 set max_layer M7
 
 # Placement
-# Bus stations by thirds of the spine, south to north (doc/bus_plan.rst)
-set station_regions [list \
-    [list spine_south {third 0} {u_sample_input.* *west_smp_* *east_smp_* u_measurement_merge.*
-        meas_valid_reg meas_data*}] \
-    [list spine_centre {third 1} {u_residual_receive.* residual_valid* residual_ok* residual_freq*
-        u_drift_estimator.* correction_*}] \
-    [list spine_north {third 2} {cfg_req_* east_cfg_req_valid_reg u_register_block.west_cfg_req_valid_reg}]]
 set place_density 0.60
 set setup_margin 0
 
