@@ -143,3 +143,5 @@ include checks/checks.mk
 include tests/scan/scan.mk
 include checks/flat.mk
 include flow/scan.mk
+include flow/handoff.mk
+include flow/signoff.mk

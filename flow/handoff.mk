@@ -1,0 +1,33 @@
+# Hand-off views of both levels for chip integration (make handoff):
+# GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the SDCs,
+# collected in build/handoff/<design>/.
+
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+$(BUILD_DIR)/top/views_top.stamp: flow/views_top.tcl $(COMMON_TCL) flow/settings/top.tcl \
+        constraints/tracking_engine.func.sdc $(BUILD_DIR)/top/final.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(BUILD_DIR)/top/views/views.done: $(BUILD_DIR)/top/views_top.stamp
+	$(call run,top,views_top_lef,VIEW_CORNER=lef $(OPENROAD_RUN) flow/views_top.tcl)
+	$(call run,top,views_top_ss,VIEW_CORNER=ss $(OPENROAD_RUN) flow/views_top.tcl)
+	$(call run,top,views_top_tt,VIEW_CORNER=tt $(OPENROAD_RUN) flow/views_top.tcl)
+	$(call run,top,views_top_ff,VIEW_CORNER=ff $(OPENROAD_RUN) flow/views_top.tcl)
+	sha256sum $(BUILD_DIR)/top/views/tracking_engine* > $@
+
+#   $(call handoff_copy,LEVEL,DESIGN,VIEW_DIR)
+define handoff_copy
+	@mkdir -p "$$(readlink -m $(HANDOFF_DIR))/$(2)"
+	cp $(BUILD_DIR)/$(1)/final.gds $(HANDOFF_DIR)/$(2)/$(2).gds
+	cp $(BUILD_DIR)/$(1)/final.v $(HANDOFF_DIR)/$(2)/$(2).v
+	cp $(BUILD_DIR)/$(1)/final.spef $(HANDOFF_DIR)/$(2)/$(2).spef
+	cp $(3)/$(2).lef $(foreach corner,ss tt ff,$(3)/$(2)_$(corner).lib) $(HANDOFF_DIR)/$(2)/
+	cp constraints/$(2).func.sdc constraints/$(2).scan_shift.sdc $(HANDOFF_DIR)/$(2)/
+endef
+
+.PHONY: handoff
+handoff: $(BUILD_DIR)/partition/views/final.done $(BUILD_DIR)/partition/final.gds \
+        $(BUILD_DIR)/top/views/views.done $(BUILD_DIR)/top/final.gds
+	$(call handoff_copy,partition,tracking_partition,$(BUILD_DIR)/partition/views)
+	$(call handoff_copy,top,tracking_engine,$(BUILD_DIR)/top/views)
+	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF_DIR)"
