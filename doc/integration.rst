@@ -65,8 +65,11 @@ the supply leaves room.
 Power
 -----
 
-The supply is fed from bumps over the block at M9, with each rail's bumps at
-most 50 um apart. The block's static IR drop budget is 3% per rail in all,
+The supply is fed from bumps over the block at M9. Each rail has rows of
+bumps 50 um apart, the two rails' rows interleaved 25 um apart, with a bump
+over every M9 strap of its rail (25.6 um apart). The feed points that
+sign-off uses are generated from the grid into
+``signoff/tracking_engine.bumps.toml``. The block's static IR drop budget is 3% per rail in all,
 shared as 0.5% inside a partition and 2.5% in the top, with 2.5 mW taken for
 each of the 12 memories. The memories' Liberty has a typical view only, so
 figures that rest on it are estimates.
@@ -74,9 +77,14 @@ figures that rest on it are estimates.
 Test
 ----
 
-The top is planned with eight scan chains (``scan_in[7:0]`` to
-``scan_out[7:0]``) and each partition with four, driven by ``scan_en``, with
-lockup latches where a chain crosses between ``clk`` and ``clk_axi``. The
-scan ports are in place, but the chains are not stitched yet, so
-``scan_out`` is held at 0. In functional operation ``scan_en`` and
-``test_mode`` must be 0.
+The top has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``,
+shifted with ``scan_en`` = 1 and ``test_mode`` = 1 at 100 MHz on both clocks.
+Chains 0 to 3 pass through ``u_partition_1`` and ``u_partition_0``, chains 4
+to 7 through ``u_partition_2`` and ``u_partition_3``, and then through the
+top's own flops. Every partition chain is about 2,400 flops and every top
+chain adds about 180. Each ``scan_out`` leaves a lockup latch, so it changes
+after the falling edge of ``clk``. Flops invert along a chain (the kit's scan
+flop has only an inverted output), so the pattern that comes out is the
+pattern shifted in, inverted once for each flop. The reset synchronizers'
+flops are not scanned. ``make scan-shift-top`` flushes a pattern through
+every chain of the final netlists.

@@ -311,6 +311,27 @@ two port arrivals to lie within 20 ps of each other, and the constraints add
 20 ps to the setup and hold uncertainty of every path between the two
 clocks, in both directions.
 
+Clock trees
+-----------
+
+In a partition the tree builder would put the three memories on a macro tree
+of their own, with a shorter latency than the registers, which costs hold
+buffers on every memory input. Their clock pins are taken off before the
+tree is built and hung on the nearest register leaf afterwards.
+
+At the top the partitions' clock pins are kept off the tree too. The outer
+partitions' pins face the channels, about 150 um from the spine, and a tree
+branch built to them arrived several hundred picoseconds late. They are fed
+over fixed branches instead: a trunk from the ``clk`` port up the spine to
+the partitions' pin height, a buffer at the spine edge for each inner
+partition, and for each outer partition a driver at the spine edge whose
+wire crosses the inner partition on the top's layers to a buffer in the
+channel. The inner branches are trimmed with buffers to the outer ones. The
+partition's registers sit behind its own tree, whose mean latency the
+partition writes with its timing views (315 ps at SS), so the top's register
+tree is delayed at its root until the partitions' registers and the top's
+are clocked together. ``clk_axi`` is then delayed to ``clk``.
+
 Floorplan
 ---------
 
@@ -351,9 +372,14 @@ Partitions route M1 to M6, and every third M6 track over them is left free
 for the top, which routes to M7. The partition's supply is M1 and M2 rails
 with M5 straps, which are its supply pins. It has no M6 straps, because an
 M6 wire wider than the minimum blocks five or more tracks and so always
-covers a reserved one (R7). The top adds M7 straps over the whole die, and
-M8 and M9 above them, fed at M9 over the area of each bump pad, with each
-rail's bumps at most 50 um apart.
+covers a reserved one (R7). Over the partitions the top lays minimum-width
+M6 straps on the reserved tracks, one pair every 0.768 um, so half of the
+reserved tracks stay free for its signals, and joins them to the
+partitions' M5 pins. Above that come M7 straps 1.088 um wide every 10.88 um
+over the whole die, and M8 and M9 straps at their 2 um maximum width every
+25.6 um. The die is fed at M9 over the area of each bump pad. Each rail has
+rows of bumps 50 um apart, the two rails' rows interleaved 25 um apart, with
+a bump over every M9 strap of its rail. Run r13 gives the grid study.
 
 Static IR drop is shared as 0.5% in a partition and 2.5% in the top (3% per
 rail in all), taking 2.5 mW per memory. SLVT cells are at most 32% of the
@@ -376,6 +402,22 @@ ps, AXI4-Lite 1,375 ps against ``clk_axi``, all counted from the mean clock
 arrival at the registers. Every port is driven by ``BUFx4_ASAP7_75t_R`` and
 every output loads 4 fF. In ``scan_shift`` every port has half the 10 ns
 period.
+
+Scan
+----
+
+Every flop except the reset synchronizers' becomes an ``SDFHx1`` before the
+core is sized. After global placement the flops are stitched by location:
+four chains in a partition, balanced within one flop, and eight at the top.
+Top chain i (0 to 3) runs through ``u_partition_1`` and ``u_partition_0``,
+chains 4 to 7 through ``u_partition_2`` and ``u_partition_3``, and each then
+takes the top's own ``clk`` flops and then its ``clk_axi`` flops. A lockup
+latch (``DLLx1``, transparent while its clock is low) ends every chain and
+sits between the two clocks, so the next element captures half a cycle
+later. ``scan_out`` budgets therefore count from the falling edge.
+``scan_en`` also enables every clock gate, and it is left free in the flow so
+that hold repair sees the shift paths. Sign-off's modes hold it by case
+analysis.
 
 Sizing
 ------
@@ -400,3 +442,19 @@ With the 15% allowance, the partition needs
 (8,552 x 1.15 + 1,919) / 0.54 = 21,760 um2, and the floorplan makes its
 core 139.1 by 155.5 um. The die is then about 629 by 161 um (3.9:1), with
 8 um channels and a 36 um spine, of which the top's own cells need 12 um.
+
+Scan flops, which are larger, take the partition's standard cells from
+8,535 to 9,234 um2 at the floorplan, so its core becomes 143.9 by 160.4 um
+and the die about 648 by 166 um (3.9:1).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``96010f6``. Its last changes were the casts in
+``config_endpoint`` that Icarus needs (the four-state reset simulation),
+which Yosys proves equal to the earlier form. Measured at the floorplans of
+that RTL with scan (commit ``ff430dd``): partition core 143.86 x 160.38 um
+(23,072 um2), partition die 146.02 x 162.54 um, top die 647.57 x 165.78 um
+(107,354 um2, 3.91:1). Later changes to the RTL go through a patch in eco/
+with its own sign-off configuration.
+
