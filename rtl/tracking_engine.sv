@@ -120,6 +120,8 @@ module tracking_engine (
   logic [31:0] east_cfg_resp_rdata;
 
   // Between inner and outer partitions
+  // Scan chains enter at the outer partitions, so that each leaves an inner
+  // partition at the spine, next to the top's own chain flops
   logic [3:0]  west_scan;
   logic [3:0]  east_scan;
 
@@ -351,8 +353,8 @@ module tracking_engine (
   tracking_partition u_partition_1 (
     .clk              (clk),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[3:0]),
-    .scan_out         (west_scan),
+    .scan_in          (west_scan),
+    .scan_out         (),
     .strap_outer      (1'b0),
     .strap_id         (2'd1),
     .s_smp_data       (west_smp_data),
@@ -416,8 +418,8 @@ module tracking_engine (
   tracking_partition u_partition_0 (
     .clk              (clk),
     .scan_en          (scan_en),
-    .scan_in          (west_scan),
-    .scan_out         (),
+    .scan_in          (scan_in[3:0]),
+    .scan_out         (west_scan),
     .strap_outer      (1'b1),
     .strap_id         (2'd0),
     .s_smp_data       (p1_smp_data),
@@ -482,8 +484,8 @@ module tracking_engine (
   tracking_partition u_partition_2 (
     .clk              (clk),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[7:4]),
-    .scan_out         (east_scan),
+    .scan_in          (east_scan),
+    .scan_out         (),
     .strap_outer      (1'b0),
     .strap_id         (2'd2),
     .s_smp_data       (east_smp_data),
@@ -547,8 +549,8 @@ module tracking_engine (
   tracking_partition u_partition_3 (
     .clk              (clk),
     .scan_en          (scan_en),
-    .scan_in          (east_scan),
-    .scan_out         (),
+    .scan_in          (scan_in[7:4]),
+    .scan_out         (east_scan),
     .strap_outer      (1'b1),
     .strap_id         (2'd3),
     .s_smp_data       (p2_smp_data),
