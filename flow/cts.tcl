@@ -36,6 +36,10 @@ if {[info exists clock_branch_script]} {
 }
 
 # Tree
+# Sign-off holds every clock pin to 60 ps of slew at the typical corner, and
+# r12 missed it on two pins behind the FFT's clock gate with the builder's own
+# target, so the tree is built and repaired to 60 ps at the slow corner.
+set_max_transition 60 -clock_path [all_clocks]
 set clock_root_buffer BUFx16f_ASAP7_75t_${flop_vt}
 set clock_buffers [list BUFx12f_ASAP7_75t_${flop_vt}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
