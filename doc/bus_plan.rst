@@ -91,7 +91,7 @@ records skid           partition ``s_meas_fwd_* o_meas_ready_reg``            13
 configuration forward  partition ``o_cfg_req_*``                              50    spine edge   ``o_cfg_req_*``
 configuration response partition ``s_cfg_resp_*``                             34    spine edge   ``s_cfg_resp_*``
 sample input           top       ``u_sample_input.input_*``                   35    spine south
-sample west            top       ``west_smp_*``                               37    spine south  ``u_partition_1/s_smp_*``
+sample west            top       ``u_sample_input.west_smp_*``                37    spine south  ``u_partition_1/s_smp_*``
 sample east            top       ``east_smp_*``                               37    spine south  ``u_partition_2/s_smp_*``
 residual equalizing    top       ``u_residual_receive.*_equal_*``             14    spine centre
 residual receive       top       ``residual_valid* residual_ok*``             28    spine centre

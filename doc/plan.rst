@@ -450,11 +450,11 @@ and the die about 648 by 166 um (3.9:1).
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``96010f6``. Its last changes were the casts in
-``config_endpoint`` that Icarus needs (the four-state reset simulation),
-which Yosys proves equal to the earlier form. Measured at the floorplans of
-that RTL with scan (commit ``ff430dd``): partition core 143.86 x 160.38 um
-(23,072 um2), partition die 146.02 x 162.54 um, top die 647.57 x 165.78 um
-(107,354 um2, 3.91:1). Later changes to the RTL go through a patch in eco/
-with its own sign-off configuration.
-
+The RTL is frozen at commit ``b1c46f8``. Its last changes were the casts in
+``config_endpoint`` that Icarus needs for the four-state reset simulation
+(Yosys proves them equal to the earlier form) and the order in which the top
+scan chains pass the partitions (r15), which touches only the scan ports'
+wiring. Measured at the floorplans of that RTL with scan: partition core
+143.86 x 160.38 um (23,072 um2) and die 146.02 x 162.54 um (r14), top die
+647.57 x 165.78 um (107,354 um2, 3.91:1, r15). Later changes to the RTL go
+through a patch in eco/ with its own sign-off configuration.

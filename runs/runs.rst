@@ -20,6 +20,11 @@ r07   top        every lane loaded, 21 epochs mutants          28 of 30  n/a    
 r08   partition  residual bus, clock tree     global route     -7.2      -110.8    +7.7      0        n/a   8,552 um2, core 139.1 x 155.5
 r09   partition  own mutant draw              mutants          23 of 30  n/a       n/a       n/a      n/a   n/a
 r10   partition  detailed route, fill, GDS    final            +10.7     0         +0.3      0        0     11,629 um2 placed, 54%
+r11   top        clock branches, r10 views    final            +16.4     0         +13.7     0        0     die 628.6 x 160.9, 90.8%
+r12   partition  rebuilt from the tree        sign-off         +15.6     0         +6.9      0        0     11,825 um2 placed, 54.7%
+r13   top        grid study (IR, bumps)       analysis         n/a       n/a       n/a       n/a      n/a   drop 2.79/3.68% to 1.64/2.14%
+r14   partition  scan, stations, pin pairs    see record       see record                                core 143.9 x 160.4
+r15   top        scan, new grid, r14 views    see record       see record                                die 647.6 x 165.8
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
@@ -28,4 +33,8 @@ Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
 <r05_early_top.rst>`_, `r06 and r07: mutant draws <r06_mutants.rst>`_, `r08: partition clock
 tree and global routing <r08_partition_cts_groute.rst>`_, `r09: partition
 mutants <r09_partition_mutants.rst>`_, `r10: partition routed
-<r10_partition_routed.rst>`_.
+<r10_partition_routed.rst>`_, `r11: first routed top <r11_top_routed.rst>`_,
+`r12: partition sign-off <r12_partition_signoff.rst>`_, `r13: top grid and
+IR drop <r13_top_grid_ir.rst>`_, `r14: partition with scan
+<r14_partition_scan.rst>`_, `r15: top with scan <r15_top_scan.rst>`_. Slack
+is the flow's final report at r11, and sign-off's at r12.
