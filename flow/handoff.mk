@@ -31,3 +31,9 @@ handoff: $(BUILD_DIR)/partition/views/final.done $(BUILD_DIR)/partition/final.gd
 	$(call handoff_copy,top,tracking_engine,$(BUILD_DIR)/top/views)
 	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF_DIR)"
+
+# Layout picture of the routed top for the README (make layout-picture)
+.PHONY: layout-picture
+layout-picture: $(BUILD_DIR)/top/final.gds
+	$(PYTHON_EXE) flow/render_layout.py $< $(KIT_DIR)/KLayout/asap7.lyp $(BUILD_DIR)/top/layout.png
+	convert $(BUILD_DIR)/top/layout.png -crop 1340x350+30+15 -colors 32 doc/images/top_gds.png

@@ -10,70 +10,81 @@ holds four placements of one hardened partition (`tracking_partition`, six
 channel lanes and three SRAM macros each), the drift estimator, a 32-bit
 AXI4-Lite port, the sample input and the measurement output.
 
-![Placed top level: four partitions in a row, the spine between the second and third](doc/images/top_place.png)
+![Routed top of run r11 with the partitions of r10, layers M3 to M7](doc/images/top_r11_gds.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports, registers
-and record formats in [doc/interface.rst](doc/interface.rst), the review of
-the plan in [doc/design_review.rst](doc/design_review.rst) and what the chip
-must provide in [doc/integration.rst](doc/integration.rst). Runs and their
-records are in [runs/](runs/runs.rst).
+and record formats in [doc/interface.rst](doc/interface.rst), the bus plan in
+[doc/bus_plan.rst](doc/bus_plan.rst), the review of the plan in
+[doc/design_review.rst](doc/design_review.rst) and what the chip must provide
+in [doc/integration.rst](doc/integration.rst). Runs and their records are in
+[runs/](runs/runs.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the model and the
-flow through placement are complete for both levels, and the partition has
-been routed with no router violations, filled and streamed to GDS, and
-passes sign-off's placement, macros, grid, routing, LVS, slack and clocks
-checks (run r10). The top's clock tree and routing, scan, flat timing, the hand-off
-views and the full sign-off runs are open.
-Figures come from the runs named in the table, on the RTL of commit
-`f0ac30d` and later (later commits change tests and documents only, apart
-from the holding-register fix in `72e3a4a`).
+The design is **not signed off**. The RTL is frozen at commit `b1c46f8`.
+Both levels have been routed to GDS without scan (partition r12, top r11),
+and the partition of r12 passes every sign-off check but two: clock slew at
+TT (61.6 ps on two pins, limit 60) and structure (that database has no scan
+chains, which the configuration now expects). The scan version of the
+partition (r14) reached global routing in this session; the top with scan
+(r15) was built on timing views from r14's clock tree, so its figures are
+estimates. No level has a SIGNOFF PASS yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS | partition routed: setup +10.7 ps at SS, hold +0.3 ps at FF (`signoff` slack check passes); top +7.0 ps placed | r10, r02 |
+| Core clock | 800 MHz at SS | partition: setup +15.6 ps SS, hold +6.9 ps FF (sign-off); top: +16.4 / +13.7 ps (flow, r10 views); flat: +14.3 / +1.2 ps | r12, r11 |
 | Sample latency | at most 6 cycles (planned 5) | 5 | bench `+test=workload` |
 | Correction latency | at most 16 cycles (planned 12) | 12 | bench `+test=workload` |
 | Cycles per 1 ms sub-integration | 512 | 512 | bench `+test=workload` |
-| Partition size | about 26,000 cells, LANES 6 to 8 | 63,959 cells at LANES = 6 | r03 |
-| Top size | about 14,000 cells | 7,016 cells | r02 |
-| Partition utilization | 54% after growth | 48.4% at floorplan, 54% routed | r03, r10 |
-| Channels | at most 10 um | 8 um | r02 |
-| SLVT share | at most 32% | 2.7% partition, 1.3% top (placed) | r03, r02 |
-| Outline | about 4:1 | 3.9:1 (628.6 x 160.9 um) | r02 |
-| Global-route overflow, router violations | none | 0 and 0 (partition) | r08, r10 |
-| Mutants | 26 of 30, 14 of 20 | top configuration 28 of 30, 16 of 20; partition configuration 23 of 30 (open), 16 of 20 | r07, r09 |
-| Hold, IR drop, DRC, LVS | sign-off | not run yet | |
+| Partition size | about 26,000 cells, LANES 6 to 8 | 63,848 synthesized, 76,679 placed at LANES = 6 | r12 |
+| Top size | about 14,000 cells | 6,674 synthesized | r11 |
+| Partition utilization | 54% | 54.7% (sign-off) | r12 |
+| Channels | at most 10 um | 8.05 um | r11 (own check) |
+| SLVT share | at most 32% | 3.6% partition, 2.7% top, 3.6% over the die | r10, r11 (own check) |
+| Outline | about 4:1 | 3.91:1 (647.6 x 165.8 um with scan) | r15 floorplan |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.46%; top 2.79% / 3.68% on r11's grid, 1.64% / 2.14% partitions-only on the new grid | r12, r11, r13 |
+| DRC, LVS | clean | partition 0 and pass; top 0 DRC (r11) | r12, r11 |
+| Router violations, overflow | none | 0 and 0 at both levels | r11, r12 |
+| Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 17 of 20; top 28 of 30, 16 of 20 | bench `limits` |
+| Coverage | 90% lines and branches | partition 98.5 / 97.6%, top 98.7 / 97.6% | CI |
 
 ## Closed and open
 
-Closed: the specification, reference model and test cases; the RTL of both
-levels at full size; the self-checking bench (eleven runs, all pass on RTL
-and on the design as Yosys reads it); the constraints of both modes;
-synthesis, floorplan, power grid and placement of both levels; the early
-sign-off runs of both levels; the floorplan target check, which is also
-shown to fail on a broken floorplan.
+Closed: the specification, reference model and cases; the RTL of both levels
+at full size (frozen); the self-checking bench (twelve runs) with mutants and
+coverage at both levels in CI; the four-state reset simulation in Icarus (in
+CI); constraints of both modes; the flow of both levels from synthesis to GDS,
+with the top's own clock branches to the partitions and bump feed points for
+IR drop; scan insertion at both levels with a chain check and a shift
+simulation (each seen to fail on a broken copy); flat timing across both
+levels; own checks of the layout targets and of the bus plan; `make handoff`
+and `make signoff`.
 
-Open, with their rows in [signoff/pending](signoff/pending): the partition's
-mutant draw (23 of 30 caught, 26 needed), the sign-off runs on the routed
-partition, the top's routing and GDS, scan insertion and its shift simulation, the four-state
-reset simulation (Icarus did not finish compiling the design), flat timing,
-the bus-plan check, hand-off views, IR drop, DRC and LVS, and the planned
-partition size, which the design exceeds by 2.5 times. The partition's
-63,959 cells are also above the 52,000 that the specification's limits file
-calls its ceiling, though within the sign-off size check's allowance.
+Open, each with its row in [signoff/pending](signoff/pending): routing and
+sign-off of the scan partition (r14) and of the top built on it; the clock
+slew fix, which takes effect from the next clock tree; the top's static IR
+drop on the strengthened grid (only a partitions-only analysis so far); the
+top's stations, which stay where the placer puts them; the configuration
+forward station's shared register; and the planned partition size, which the
+design exceeds by 2.5 times (within sign-off's size check). Hold repair of
+the shift paths at global routing takes over an hour at the current margin.
+
+Sign-off is the machine's `signoff` command. Where this README or runs/ give
+a figure from the project's own scripts, the run record says which.
 
 ## Tools
 
 The project needs the machine's `signoff` command (version 1.6d), which is
-its sign-off, and Yosys (with read_slang), OpenROAD, Verilator, KLayout and
-Python 3 with NumPy. The ASAP7 platform is read from `$FLOW_HOME` and never
-copied into the repository.
+its sign-off, and Yosys (with read_slang), OpenROAD, OpenSTA, Verilator,
+Icarus Verilog 13, KLayout with its Python module, ImageMagick and Python 3
+with NumPy. The ASAP7 platform is read from `$FLOW_HOME` and never copied
+into the repository.
 
 ## Use
 
-    make place              # synthesis to placement, partition then top
+    make final-partition views-final-partition final-top   # both levels to GDS
+    make signoff            # rebuild, sign off both levels, run every own check
+    make handoff            # GDS, LEF, Liberty per corner, netlist, SPEF, SDC
     make ci                 # what CI runs (also .ci/run)
     python3 model/make_cases.py   # regenerate tests/cases from the model
 
