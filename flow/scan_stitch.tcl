@@ -150,12 +150,16 @@ if {$chain_count == 0} {
 
 # Partitions already on a chain, in shift order, and the net that leaves the last one
 array set chain_partitions {}
+array set chain_outputs {}
+set hop_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set hop_buffers {}
 array set chain_source {}
 array set chain_entry {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set bterm [[block] findBTerm "scan_in\[$chain\]"]
     set net [$bterm getNet]
     set chain_partitions($chain) {}
+    set chain_outputs($chain) {}
     set chain_entry($chain) [center [lindex [$bterm getBPins] 0]]
     while {1} {
         set next ""
@@ -169,12 +173,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lassign $next inst bit
         lappend chain_partitions($chain) $inst
         set out [$inst findITerm "scan_out\[$bit\]"]
+        lappend chain_outputs($chain) $out
         set chain_entry($chain) [center $out]
         set net [$out getNet]
         if {$net eq "NULL"} {
             set net [new_net]
             $out connect $net
         }
+    }
+    # The hop from one partition to the next crosses the inner partition,
+    # where the top can place no buffer: drive it from the channel with a
+    # strong buffer beside the chain end
+    foreach out [lrange $chain_outputs($chain) 0 end-1] {
+        set hop_net [$out getNet]
+        set buffer [odb::dbInst_create [block] $hop_master scan_hop_buffer_[llength $hop_buffers]]
+        lappend hop_buffers $buffer
+        set driven [new_net]
+        $out disconnect
+        $out connect $driven
+        [$buffer getFirstInput] connect $driven
+        [$buffer findITerm Y] connect $hop_net
+        place_near $buffer {*}[center $out]
     }
     if {[llength $chain_partitions($chain)] == 0} {
         # A plain input: buffer it, as every switching port is
