@@ -53,6 +53,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$core_outside -clock_fall -max 250 [get_ports scan_out*]
 set_output_delay {*}$core_outside -clock_fall -min 0 [get_ports scan_out*]
 
+# Scan hops leaving a partition's chain end carry no data in functional mode,
+# because scan_en holds every scan flop on its D input (sign-off's rtl and
+# equiv checks prove the design with scan_en at 0). They launch on the falling
+# edge and cross the inner partition, which half a cycle at 800 MHz cannot
+# cover, and they are timed at the shift clock in scan_shift.
+set_false_path -through [get_pins u_partition_*/scan_out*]
+
 # AXI4-Lite slave
 set axi_outside [at_mean_arrival clk_axi]
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]
