@@ -57,8 +57,10 @@ set_output_delay {*}$core_outside -clock_fall -min 0 [get_ports scan_out*]
 # because scan_en holds every scan flop on its D input (sign-off's rtl and
 # equiv checks prove the design with scan_en at 0). They launch on the falling
 # edge and cross the inner partition, which half a cycle at 800 MHz cannot
-# cover, and they are timed at the shift clock in scan_shift.
-set_false_path -through [get_pins u_partition_*/scan_out*]
+# cover, so they get one cycle more; scan_shift times them at the shift clock.
+set_multicycle_path 2 -setup -through [get_pins u_partition_*/scan_out*]
+# The hold check stays on the launching edge's own cycle.
+set_multicycle_path 1 -hold -through [get_pins u_partition_*/scan_out*]
 
 # AXI4-Lite slave
 set axi_outside [at_mean_arrival clk_axi]
