@@ -162,54 +162,41 @@ crossings between partitions     M4 M5
 Measured places
 ---------------
 
-We ran the check on the routed partition of run r10 and on the first
-routed top, which uses that partition's views. Both fail. Inside the
-partition the placer puts the stations near their loads, because no region
-holds them to the strip. Only the records output register lies in it:
+In r10 and the first routed top (r11) the check failed on both levels. The
+placer put the partition's stations near their loads, up to 138 um from the
+spine edge, the ``o_meas_`` and ``o_res_`` pins sat at the height of the
+forwarded buses so that 92 crossings on each side jogged in the channel,
+synthesis merged the west and east distribution registers, and some of the
+top's station flops lay outside their thirds of the spine.
+
+From r14 on, the flow moves the partition's station registers into an 8 um
+strip along the spine edge after global placement, pairs every outer pin
+with the spine-edge pin of the same name and keeps the distribution
+registers apart. On r14's clock-tree database every partition station lies
+1.7 to 7.7 um from the spine edge and every pin group, side, layer and pair
+passes:
 
 ====================== ============================ ==============
 Station                Distance from the spine edge Centre (x, y)
 ====================== ============================ ==============
-sample A               0.6 to 97.5 um               89.0, 16.0 um
-sample B               37.6 to 96.8 um              58.9, 19.6 um
-correction A           0.6 to 96.6 um               120.2, 99.9 um
-correction B           32.5 to 102.9 um             77.5, 110.7 um
-residual output        1.2 to 29.3 um               130.1, 98.8 um
-residual forward       11.8 to 103.8 um             53.8, 97.9 um
-records output         0.6 to 10.3 um               138.8, 72.9 um
-records skid           122.4 to 137.6 um            11.3, 28.2 um
-configuration forward  2.2 to 130.7 um              95.3, 139.0 um
-configuration response 1.4 to 21.2 um               136.9, 126.6 um
+sample A               1.7 to 7.7 um                140.2, 14.8 um
+sample B               5.0 to 7.7 um                138.5, 17.7 um
+correction A           1.7 to 7.7 um                141.4, 93.9 um
+correction B           5.0 to 7.7 um                138.6, 101.9 um
+residual output        1.7 to 7.7 um                140.0, 107.0 um
+residual forward       6.3 to 7.7 um                138.5, 111.8 um
+records output         1.7 to 6.3 um                143.1, 71.4 um
+records skid           5.0 to 7.7 um                138.5, 32.5 um
+configuration forward  2.0 to 6.3 um                138.9, 141.1 um
+configuration response 1.9 to 6.3 um                140.0, 130.8 um
 ====================== ============================ ==============
 
-The configuration forward register has 49 flops, because synthesis shares
-the flop of ``o_cfg_req_addr[2]`` with ``u_config_endpoint.poly_high``, which
-then drives that pin from outside the station.
-
-The partition's floorplan places ``o_meas_`` at the height of
-``s_meas_fwd_`` and ``o_res_`` at the height of ``s_res_fwd_``. The 92
-crossings of the record and residual buses on each side therefore jog by
-28.3 um and 11.1 um in the channel. All other pins, their order, sides and
-layer are as planned.
-
-In the routed top, five crossings pass a hold buffer
-(``u_partition_1/o_smp_data[11]``, ``[18]``, ``[31]`` and ``o_cfg_req_valid``
-of both inner partitions), and 226 of the 508 crossings leave M4 and M5,
-199 of them down to M3 and 28 up to M6 and M7.
-
-The configuration registers lie at the north end and the receive register
-in the centre as planned. The sample input and east distribution registers
-lie at the south end, except their valid, start and swap flops, which the
-placer pulls up to y = 102 to 109 um. The residual
-path sits at the top of the centre third, and 72 of the drift filter's 193
-flops, four of the equalizing flops and one correction flop lie just inside
-the northern third (up to y = 118.7 um). Of the merge's 652 flops, 66 reach
-up to y = 64.7 um, above the southern third. Synthesis merges the west and east
-distribution registers, which have the same inputs, so ``east_smp_*``
-drives both inner partitions and the west station has no flops.
-
-Before the check can pass, the partition needs a placement region for its
-station strip and its ``o_meas_`` and ``o_res_`` pins moved to the height of
-the own records and residuals. The top needs regions for the spine's thirds,
-distribution registers that synthesis keeps apart, crossings kept free of
-hold buffers and a layer range of M4 to M5 on the crossing nets.
+Two misses remain. The configuration forward register still has 49 flops,
+because synthesis shares the flop of ``o_cfg_req_addr[2]`` with
+``u_config_endpoint.poly_high``. In the top, the valid, start and swap flops
+of the sample input, two of the equalizing flops and 68 of the drift
+filter's flops lie just outside their thirds of the spine. Moving the top's
+stations into their thirds after placement made the second placement
+diverge (GPL-0305), so the top's stations are left where the placer puts
+them for now. The crossings' layers and hold buffers are measured once the
+top is routed on the scan partition.
