@@ -1,0 +1,45 @@
+r15: top with scan and the strengthened grid, on views of r14's clock tree
+========================================================================
+
+The top was rebuilt from synthesis at the frozen RTL with scan (eight chains,
+16 lockup latches), the grid of r13, and timing views and abstract written
+from the clock-tree database of r14 (placement parasitics, so the partition's
+latency and arcs are estimates: 351.8 ps mean latency at SS against 315 ps
+routed in r12). The routed r14 was not ready, so the top's GDS still merges
+r12's partition GDS, and its DRC, LVS and macros checks are left for the
+routed scan partition.
+
+Three attempts were needed before routing:
+
+========================================= =================================== =================================================
+Attempt                                   Global route, SS setup              Cause and fix
+========================================= =================================== =================================================
+chains leave at the outer partitions      -93 ps at top chain flops           outer chain end to the spine, 275 um in half a
+                                                                              cycle; chains now enter at the outer partitions
+chains leave at the inner partitions      -83 ps, then -147 ps with a         the hop across the inner partition, from a chain
+                                          channel buffer                      end that launches on the falling edge: the
+                                                                              partition's own clock-to-scan_out arc is 562 ps
+two-cycle setup on the hops in func       +1.5 ps, hold +22.1 ps, 0 overflow  with scan_en at 0 the hops carry no data; they
+                                                                              are timed at the shift clock in scan_shift
+========================================= =================================== =================================================
+
+A false path on the hops was tried first and refused by the flow's check
+stage, since it left their endpoints unconstrained.
+
+.. code-block:: text
+
+   cts_partition_branches.txt  ss  partition registers 567.1 ps (latency 351.8), top registers 559.2 ps
+                               ff  partition registers 343.3 ps (latency 215.3), top registers 321.6 ps
+   route.log                   [INFO DRT-0199]   Number of violations = 0.
+   final_slack.txt             ss  setup WNS  36.9 TNS 0.0   hold WNS  9.8 TNS 0.0
+                               ff  setup WNS 236.3 TNS 0.0   hold WNS  6.2 TNS 0.0
+   floorplan_size.txt          die 647.57 x 165.78 um (3.91:1), spine 36.29 um wide
+
+Own layout targets on the routed top (``make layout-targets-top``): both
+channels 8.05 um, partition row and mirror symmetry, port sides, signal
+routing up to M6, none on M8 and M9, and all 98,598 M6 shapes over the
+partitions on reserved tracks pass; SLVT is 1.8% of the top's cells. The die
+share needs the partition's cell counts from its routed run, which is not
+finished.
+
+.. image:: ../doc/images/top_r15_routed.png
