@@ -42,4 +42,21 @@ partitions on reserved tracks pass; SLVT is 1.8% of the top's cells. The die
 share needs the partition's cell counts from its routed run, which is not
 finished.
 
+Sign-off on this top (``signoff run signoff/tracking_engine.toml --only``
+every group but the decks, macros, levels and the function groups, which CI
+runs) passed all 20 checks it ran:
+
+.. code-block:: text
+
+   PASS  structure, crossings, equiv, rtl, gatesim (24 of 24), placement, grid, routing,
+         power, ir, corners, parasitics, slack (30 items), clocks, electrical, sdc,
+         constrained, exceptions, size, rebuilt
+   setup_slack_ns 0.0369   hold_slack_ns 0.0110   clock_skew_ns 0.097   port_skew_ns 0.088
+   ir_drop_pct 2.13 (14.9 mV, limit 2.5)   power_mw 116.1 (113.5 in the partitions)
+   die 647.57 x 165.78 um   placed_cells 9,124   router_violations 0
+
+The static drop fell from 3.68% (r11) to 2.13% with the grid of r13 and the
+real bump feeds. Not run on this top: drc, lvs and macros, which need the
+routed scan partition's GDS, and levels, which needs a passing partition run.
+
 .. image:: ../doc/images/top_r15_routed.png
