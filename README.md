@@ -10,7 +10,7 @@ holds four placements of one hardened partition (`tracking_partition`, six
 channel lanes and three SRAM macros each), the drift estimator, a 32-bit
 AXI4-Lite port, the sample input and the measurement output.
 
-![Routed top of run r11 with the partitions of r10, layers M3 to M7](doc/images/top_r11_gds.png)
+![Routed top of run r11 with the partitions of r10, layers M3 to M7 (the scan top r15 is in runs/)](doc/images/top_r11_gds.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports, registers
 and record formats in [doc/interface.rst](doc/interface.rst), the bus plan in
@@ -22,29 +22,31 @@ in [doc/integration.rst](doc/integration.rst). Runs and their records are in
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `b1c46f8`.
-Both levels have been routed to GDS without scan (partition r12, top r11),
-and the partition of r12 passes every sign-off check but two: clock slew at
-TT (61.6 ps on two pins, limit 60) and structure (that database has no scan
-chains, which the configuration now expects). The scan version of the
-partition (r14) reached global routing in this session; the top with scan
-(r15) was built on timing views from r14's clock tree, so its figures are
-estimates. No level has a SIGNOFF PASS yet.
+The top with scan (r15) is routed with no violations and passes every
+sign-off check that was run on it (20, including slack, clocks, IR drop with
+bump feeds, equivalence, RTL match and gate-level simulation); its DRC, LVS
+and macro checks wait for the routed scan partition, and it was built on
+timing views from that partition's clock tree, so its timing is an estimate.
+The partition without scan (r12) passes every sign-off check but clock slew
+at TT (61.6 ps on two pins, limit 60; the tree is now built tighter) and
+structure (no chains). The scan partition (r14) was being routed when this
+README was written. No level has a SIGNOFF PASS yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS | partition: setup +15.6 ps SS, hold +6.9 ps FF (sign-off); top: +16.4 / +13.7 ps (flow, r10 views); flat: +14.3 / +1.2 ps | r12, r11 |
+| Core clock | 800 MHz at SS | partition: setup +15.6 ps SS, hold +6.9 ps FF (sign-off); top: +36.9 / +11.0 ps (sign-off, estimated views); flat: +14.3 / +1.2 ps on r11 with r10 | r12, r15, r11 |
 | Sample latency | at most 6 cycles (planned 5) | 5 | bench `+test=workload` |
 | Correction latency | at most 16 cycles (planned 12) | 12 | bench `+test=workload` |
 | Cycles per 1 ms sub-integration | 512 | 512 | bench `+test=workload` |
 | Partition size | about 26,000 cells, LANES 6 to 8 | 63,848 synthesized, 76,679 placed at LANES = 6 | r12 |
-| Top size | about 14,000 cells | 6,674 synthesized | r11 |
+| Top size | about 14,000 cells | 6,677 synthesized, 9,124 placed | r15 |
 | Partition utilization | 54% | 54.7% (sign-off) | r12 |
-| Channels | at most 10 um | 8.05 um | r11 (own check) |
-| SLVT share | at most 32% | 3.6% partition, 2.7% top, 3.6% over the die | r10, r11 (own check) |
+| Channels | at most 10 um | 8.05 um | r15 (own check) |
+| SLVT share | at most 32% | 3.6% partition (r10), 1.8% top (r15), 3.6% over the die (r11) | own check |
 | Outline | about 4:1 | 3.91:1 (647.6 x 165.8 um with scan) | r15 floorplan |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.46%; top 2.79% / 3.68% on r11's grid, 1.64% / 2.14% partitions-only on the new grid | r12, r11, r13 |
-| DRC, LVS | clean | partition 0 and pass; top 0 DRC (r11) | r12, r11 |
-| Router violations, overflow | none | 0 and 0 at both levels | r11, r12 |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.46%; top 2.13% with bump feeds (3.68% on r11's grid) | r12, r15, r13 |
+| DRC, LVS | clean | partition 0 and pass; top 0 DRC (r11, without scan) | r12, r11 |
+| Router violations, overflow | none | 0 and 0 at both levels | r12, r15 |
 | Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 17 of 20; top 28 of 30, 16 of 20 | bench `limits` |
 | Coverage | 90% lines and branches | partition 98.5 / 97.6%, top 98.7 / 97.6% | CI |
 
