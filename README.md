@@ -63,10 +63,9 @@ levels; own checks of the layout targets and of the bus plan; `make handoff`
 and `make signoff`.
 
 Open, each with its row in [signoff/pending](signoff/pending): routing and
-sign-off of the scan partition (r14) and of the top built on it; the clock
-slew fix, which takes effect from the next clock tree; the top's static IR
-drop on the strengthened grid (only a partitions-only analysis so far); the
-top's stations, which stay where the placer puts them; the configuration
+sign-off of the scan partition (r14), and the top's DRC, LVS and flat
+timing on it; the clock slew fix, which takes effect from the next clock
+tree; the top's stations, which stay where the placer puts them; the configuration
 forward station's shared register; and the planned partition size, which the
 design exceeds by 2.5 times (within sign-off's size check). Hold repair of
 the shift paths at global routing takes over an hour at the current margin.
