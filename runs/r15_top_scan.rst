@@ -59,4 +59,10 @@ The static drop fell from 3.68% (r11) to 2.13% with the grid of r13 and the
 real bump feeds. Not run on this top: drc, lvs and macros, which need the
 routed scan partition's GDS, and levels, which needs a passing partition run.
 
+The chain check (``make scan-chains SCAN_LEVEL=top``) passes on the placed
+top, and the shift simulation (``make scan-shift-top``) passes through all
+eight chains of this top's final netlist together with the partition netlist
+of r14's clock tree: 4,978 to 4,979 flops and four lockup latches a chain,
+both seeds, 10,470 cycles.
+
 .. image:: ../doc/images/top_r15_routed.png
