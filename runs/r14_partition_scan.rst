@@ -41,9 +41,20 @@ scan input) is under the 25 ps hold margin of the global-route repair, which
 ran for over an hour on 9,045 endpoints. A margin for functional paths only,
 or delay cells placed on the scan inputs while stitching, would cut that.
 
-Not done in this session: detailed routing, fill, GDS and sign-off of this
-partition, so the shift simulation has not run on its final netlist. Its
-placed netlist passed the shift simulation (four chains, two seeds) and the
-chain check in the scan development build. The top (r15) was built on timing
-views written from this run's clock-tree database, which carry placement
-parasitics, so its figures are estimates until the routed views exist.
+Global routing (4,333 s, most of it hold repair) and detailed routing
+(5,113 s on 10 threads) then finished clean:
+
+.. code-block:: text
+
+   global_route_slack.txt  ss  setup WNS -20.3 ps   ff  hold WNS +13.6 ps   overflow 0
+   route.log               [INFO DRT-0199]   Number of violations = 0.   (18,605 after the first pass)
+   final_slack.txt         ss  setup WNS  -4.6 TNS -8.1   hold WNS 33.0
+                           ff  setup WNS 244.3 TNS  0.0   hold WNS  9.4
+   final_area.txt          Design area 13281 um^2 58% utilization.
+
+The setup miss of 4.6 ps is left for the ECO stage. The routed partition's
+mean clock latency is 340.9 ps at SS and 210.1 ps at FF, against 351.8 and
+215.3 ps in the clock-tree views on which the top (r15) was built, so the
+top's branches are about 11 ps late for it at SS. Utilization ends at 58%,
+above the planned 54%, because the hold repair of the shift paths added
+about 1,600 um2 after the core was sized.
