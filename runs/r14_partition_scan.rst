@@ -58,3 +58,21 @@ mean clock latency is 340.9 ps at SS and 210.1 ps at FF, against 351.8 and
 top's branches are about 11 ps late for it at SS. Utilization ends at 58%,
 above the planned 54%, because the hold repair of the shift paths added
 about 1,600 um2 after the core was sized.
+
+Sign-off on the routed r14 (``signoff run signoff/tracking_partition.toml``,
+first results): lock, size, structure (scan chains now present), placement,
+design, crossings, grid, equiv, lvs, parasitics, slack (36 items: sign-off's
+extracted timing meets setup where the flow's report read -4.6 ps) and
+corners pass. Electrical fails: 80 pins exceed the 0.32 ns slew limit at SS
+(worst 0.369 ns on ``_089471_/C``), which r12 did not have; the extra hold
+buffers of the shift paths crowd this layout (58%), and the ECO stage, which
+repairs timing only, does not address slew yet.
+
+Flat timing of r15 with this partition (``make flat-timing``): func passes at
+both corners (setup +18.3 ps SS, hold +10.4 ps FF) and scan_shift setup
+passes, but scan_shift hold at FF misses by 1.8 ps on 8 endpoints, the
+paths from the top's chain-end lockup latches to ``scan_out``. Flat timing
+takes the port budgets from the mean arrival of every register, the
+partitions' included, while the top's own sign-off (which passes them) takes
+the top's registers only; that reference is about 13 ps later here.
+
