@@ -22,31 +22,33 @@ in [doc/integration.rst](doc/integration.rst). Runs and their records are in
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `b1c46f8`.
-The top with scan (r15) is routed with no violations and passes every
-sign-off check that was run on it (20, including slack, clocks, IR drop with
-bump feeds, equivalence, RTL match and gate-level simulation); its DRC, LVS
-and macro checks wait for the routed scan partition, and it was built on
-timing views from that partition's clock tree, so its timing is an estimate.
-The partition without scan (r12) passes every sign-off check but clock slew
-at TT (61.6 ps on two pins, limit 60; the tree is now built tighter) and
-structure (no chains). The scan partition (r14) was being routed when this
-README was written. No level has a SIGNOFF PASS yet.
+Both levels are routed with scan and without router violations: the
+partition in r14 and the top in r15. The top passes every sign-off check
+that was run on it (20, including slack, clocks, IR drop with bump feeds,
+equivalence, RTL match and gate-level simulation), but it was built on
+timing views from r14's clock tree, and its DRC, LVS and macro checks on
+r14's GDS had not finished at landing. The routed r14 passes slack, LVS,
+equivalence and structure but fails electrical (80 pins over the slew limit)
+and sits at 58% utilization. Flat timing of the pair passes in functional
+mode and misses scan-shift hold at FF by 1.8 ps at the top's `scan_out`
+ports. No level has a SIGNOFF PASS yet; every miss is listed in
+[signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS | partition: setup +15.6 ps SS, hold +6.9 ps FF (sign-off); top: +36.9 / +11.0 ps (sign-off, estimated views); flat: +14.3 / +1.2 ps on r11 with r10 | r12, r15, r11 |
+| Core clock | 800 MHz at SS | partition: sign-off slack passes (r14; flow's report -4.6 ps SS); top: +36.9 / +11.0 ps (sign-off, estimated views); flat func: +18.3 ps setup SS, +10.4 ps hold FF | r14, r15 |
 | Sample latency | at most 6 cycles (planned 5) | 5 | bench `+test=workload` |
 | Correction latency | at most 16 cycles (planned 12) | 12 | bench `+test=workload` |
 | Cycles per 1 ms sub-integration | 512 | 512 | bench `+test=workload` |
 | Partition size | about 26,000 cells, LANES 6 to 8 | 63,848 synthesized, 76,679 placed at LANES = 6 | r12 |
 | Top size | about 14,000 cells | 6,677 synthesized, 9,124 placed | r15 |
-| Partition utilization | 54% | 54.7% (sign-off) | r12 |
+| Partition utilization | 54% | 54.7% without scan, 58% with scan | r12, r14 |
 | Channels | at most 10 um | 8.05 um | r15 (own check) |
 | SLVT share | at most 32% | 3.6% partition (r10), 1.8% top (r15), 3.6% over the die (r11) | own check |
 | Outline | about 4:1 | 3.91:1 (647.6 x 165.8 um with scan) | r15 floorplan |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.46%; top 2.13% with bump feeds (3.68% on r11's grid) | r12, r15, r13 |
 | DRC, LVS | clean | partition 0 and pass; top 0 DRC (r11, without scan) | r12, r11 |
-| Router violations, overflow | none | 0 and 0 at both levels | r12, r15 |
+| Router violations, overflow | none | 0 and 0 at both levels | r14, r15 |
 | Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 17 of 20; top 28 of 30, 16 of 20 | bench `limits` |
 | Coverage | 90% lines and branches | partition 98.5 / 97.6%, top 98.7 / 97.6% | CI |
 
