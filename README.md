@@ -64,13 +64,16 @@ simulation (each seen to fail on a broken copy); flat timing across both
 levels; own checks of the layout targets and of the bus plan; `make handoff`
 and `make signoff`.
 
-Open, each with its row in [signoff/pending](signoff/pending): routing and
-sign-off of the scan partition (r14), and the top's DRC, LVS and flat
-timing on it; the clock slew fix, which takes effect from the next clock
-tree; the top's stations, which stay where the placer puts them; the configuration
-forward station's shared register; and the planned partition size, which the
-design exceeds by 2.5 times (within sign-off's size check). Hold repair of
-the shift paths at global routing takes over an hour at the current margin.
+Open, each with its row in [signoff/pending](signoff/pending): the scan
+partition's slew misses and its 58% utilization, both from the hold repair
+of the shift paths (over an hour at global routing, at a 25 ps margin that
+almost every shift path falls under); the top rebuilt on the routed r14's
+views, and its DRC, LVS and macro checks; flat timing's scan-shift hold at
+the top's `scan_out` ports; the clock slew fix, which takes effect from the
+next clock tree; the top's stations, which stay where the placer puts them;
+the configuration forward station's shared register; and the planned
+partition size, which the design exceeds by 2.5 times (within sign-off's
+size check).
 
 Sign-off is the machine's `signoff` command. Where this README or runs/ give
 a figure from the project's own scripts, the run record says which.
