@@ -25,6 +25,9 @@ foreach inst [[block] getInsts] {
 
 set hold_margin 10
 global_route -start_incremental
+# Slew and capacitance first: the extracted wires of a crowded layout break
+# the Liberty limits that the global-route estimate still met (r14)
+repair_design -slew_margin 10
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 
