@@ -76,3 +76,19 @@ takes the port budgets from the mean arrival of every register, the
 partitions' included, while the top's own sign-off (which passes them) takes
 the top's registers only; that reference is about 13 ps later here.
 
+The full sign-off run on r14 ended with 24 checks passing and FAIL on
+electrical alone (structure and clocks failed only on their old pending
+rows, since removed; record needs a passing run):
+
+.. code-block:: text
+
+   setup_slack_ns 0.0147   hold_slack_ns 0.0092   clock_slew_ps 57.4 (limit 60)
+   clock_skew_ns 0.100     port_skew_ns 0.056     utilisation_pct 57.6
+   drc_violations 0 (22,931 stock markers)   lvs pass   ir_drop_pct 0.466 (limit 0.5)
+   power_mw 28.6 (18.6 in the memories)   gatesim 24 of 24   mutants pass   coverage pass
+   placed_cells 86,598   cell_area_um2 11,276
+
+An ECO round on the routed database (flow/eco.tcl, now with repair_design
+ahead of repair_timing) found the slew misses on 5 nets, buffered them and
+added one hold buffer, and rerouted 63 nets.
+
