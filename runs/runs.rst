@@ -23,8 +23,8 @@ r10   partition  detailed route, fill, GDS    final            +10.7     0      
 r11   top        clock branches, r10 views    final            +16.4     0         +13.7     0        0     die 628.6 x 160.9, 90.8%
 r12   partition  rebuilt from the tree        sign-off         +15.6     0         +6.9      0        0     11,825 um2 placed, 54.7%
 r13   top        grid study (IR, bumps)       analysis         n/a       n/a       n/a       n/a      n/a   drop 2.79/3.68% to 1.64/2.14%
-r14   partition  scan, stations, pin pairs    see record       see record                                core 143.9 x 160.4
-r15   top        scan, new grid, r14 views    see record       see record                                die 647.6 x 165.8
+r14   partition  scan, stations, pin pairs    sign-off         +14.7     0         +9.2      0        0     11,276 um2 placed, 57.6%
+r15   top        scan, new grid, r14 views    sign-off (part)  +36.9     0         +11.0     0        n/a   die 647.6 x 165.8, 91.2%
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
@@ -37,4 +37,4 @@ mutants <r09_partition_mutants.rst>`_, `r10: partition routed
 `r12: partition sign-off <r12_partition_signoff.rst>`_, `r13: top grid and
 IR drop <r13_top_grid_ir.rst>`_, `r14: partition with scan
 <r14_partition_scan.rst>`_, `r15: top with scan <r15_top_scan.rst>`_. Slack
-is the flow's final report at r11, and sign-off's at r12.
+is the flow's final report at r11, and sign-off's at r12, r14 and r15.
