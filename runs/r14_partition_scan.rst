@@ -90,5 +90,11 @@ rows, since removed; record needs a passing run):
 
 An ECO round on the routed database (flow/eco.tcl, now with repair_design
 ahead of repair_timing) found the slew misses on 5 nets, buffered them and
-added one hold buffer, and rerouted 63 nets.
+added one hold buffer, and released 63 nets for routing again. The detailed
+router, however, took up the whole block again and stood at 1,334,046
+markers at 60% of its first pass after 19 minutes, so the round was stopped
+and route.odb left as routed. The ECO stage therefore does not work yet: the
+next attempt should follow the incremental recipe with unchanged cells
+locked and only the touched nets' guides, and check the marker count after
+the first pass.
 
