@@ -98,3 +98,10 @@ next attempt should follow the incremental recipe with unchanged cells
 locked and only the touched nets' guides, and check the marker count after
 the first pass.
 
+Own checks on the routed r14: the shift simulation (``make
+scan-shift-partition``) passes through all four chains of its final netlist
+(2,399 to 2,400 flops, two seeds); the layout targets pass but utilization
+(57.6% against 54% +/- 2 points), with SLVT at 3.8% of the cells and no M6
+wire near a reserved track. ``make handoff`` collected the views of r14 and
+r15 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs).
+
