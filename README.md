@@ -23,16 +23,16 @@ in [doc/integration.rst](doc/integration.rst). Runs and their records are in
 
 The design is **not signed off**. The RTL is frozen at commit `b1c46f8`.
 Both levels are routed with scan and without router violations: the
-partition in r14 and the top in r15. The top passes every sign-off check
-that was run on it (20, including slack, clocks, IR drop with bump feeds,
-equivalence, RTL match and gate-level simulation), but it was built on
-timing views from r14's clock tree, and its DRC, LVS and macro checks on
-r14's GDS had not finished at landing. The routed r14 passes slack, LVS,
-equivalence and structure but fails electrical (80 pins over the slew limit)
-and sits at 58% utilization. Flat timing of the pair passes in functional
-mode and misses scan-shift hold at FF by 1.8 ps at the top's `scan_out`
-ports. No level has a SIGNOFF PASS yet; every miss is listed in
-[signoff/pending](signoff/pending).
+partition in r14 and the top in r15. The routed r14 passes 24 sign-off
+checks (slack, clocks, DRC, LVS, IR drop, power, equivalence, gate-level
+simulation, mutants, coverage among them) and fails electrical on 5 nets'
+slew. The top passes every sign-off check that was run on it (22, including
+LVS and macros on r14's GDS and IR drop with bump feeds), but it was built on
+timing views from r14's clock tree and its DRC run had not finished at
+landing. Flat timing of the pair passes in functional mode and misses
+scan-shift hold at FF by 1.8 ps at the top's `scan_out` ports. No level has a
+SIGNOFF PASS yet; every miss is listed in [signoff/pending](signoff/pending).
+`make handoff` builds the hand-off views of both levels.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -65,15 +65,15 @@ levels; own checks of the layout targets and of the bus plan; `make handoff`
 and `make signoff`.
 
 Open, each with its row in [signoff/pending](signoff/pending): the scan
-partition's slew misses and its 58% utilization, both from the hold repair
-of the shift paths (over an hour at global routing, at a 25 ps margin that
-almost every shift path falls under); the top rebuilt on the routed r14's
-views, and its DRC, LVS and macro checks; flat timing's scan-shift hold at
-the top's `scan_out` ports; the clock slew fix, which takes effect from the
-next clock tree; the top's stations, which stay where the placer puts them;
-the configuration forward station's shared register; and the planned
-partition size, which the design exceeds by 2.5 times (within sign-off's
-size check).
+partition's slew misses on 5 nets (the ECO round that buffered them made the
+detailed router take up the whole block and was stopped) and its 57.6%
+utilization, both from the hold repair of the shift paths (over an hour at
+global routing, at a 25 ps margin that almost every shift path falls
+under); the top rebuilt on the routed r14's views, and its DRC on r14's GDS;
+flat timing's scan-shift hold at the top's `scan_out` ports (1.8 ps); the
+top's stations, which stay where the placer puts them; the configuration
+forward station's shared register; and the planned partition size, which
+the design exceeds by 2.5 times (within sign-off's size check).
 
 Sign-off is the machine's `signoff` command. Where this README or runs/ give
 a figure from the project's own scripts, the run record says which.
