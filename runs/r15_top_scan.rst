@@ -69,4 +69,11 @@ With the routed r14 in place of its clock-tree views, the macros and LVS
 checks of this top pass (r14's GDS streamed into the top's), and the layout
 targets give 3.8% SLVT over the die (top's own cells plus four partitions).
 
+The top's DRC on its GDS with r14's streamed in found 142 markers of
+M7.W.2 (an M7 wire may be at most 640 nm wide) on the M7 straps, which r13
+had widened to 1.088 um; the deck ran on 221 of the die's 1,105 windows.
+flow/pdn_top.tcl now draws them 0.64 um wide. That change was not rebuilt in
+this session, so r15's IR figure (2.13%) belongs to the wider straps; r13's
+study put the M7 width alone at about 0.4 points of VDD drop.
+
 .. image:: ../doc/images/top_r15_routed.png
