@@ -375,7 +375,7 @@ M6 wire wider than the minimum blocks five or more tracks and so always
 covers a reserved one (R7). Over the partitions the top lays minimum-width
 M6 straps on the reserved tracks, one pair every 0.768 um, so half of the
 reserved tracks stay free for its signals, and joins them to the
-partitions' M5 pins. Above that come M7 straps 0.64 um wide (the deck's maximum) every 10.88 um
+partitions' M5 pins. Above that come M7 straps 0.64 um wide (the deck's maximum) every 5.44 um
 over the whole die, and M8 and M9 straps at their 2 um maximum width every
 25.6 um. The die is fed at M9 over the area of each bump pad. Each rail has
 rows of bumps 50 um apart, the two rails' rows interleaved 25 um apart, with

@@ -18,7 +18,7 @@ proc build_grid {partition_m6_offset} {
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-    add_pdn_stripe -grid core -layer M7 -width 0.64 -spacing 0.48 -pitch 10.88 -offset 2.0
+    add_pdn_stripe -grid core -layer M7 -width 0.64 -spacing 0.48 -pitch 5.44 -offset 2.0
     add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 25.6 -offset 4.0
     add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 25.6 -offset 4.0
     add_pdn_connect -grid core -layers {M1 M2}

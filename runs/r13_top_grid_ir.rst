@@ -21,6 +21,8 @@ M6 every 0.768 um                                             2.17%  n/a
 M7 1.088 um                                                   2.37%  n/a
 M6 every 0.768 um, M7 1.088 um, M8/M9 2.0 um (adopted)        1.64%  2.14%
 M6 every 0.384 um, M7 1.088 um                                1.18%  1.69%
+M6 every 0.768 um, M7 0.64 um every 10.88 um, M8/M9 2.0 um    1.93%  2.62%
+M6 every 0.768 um, M7 0.64 um every 5.44 um, M8/M9 2.0 um     1.38%  2.05%
 ============================================================= ====== ======
 
 M8 and M9 cannot be wider than 2.0 um (PDN-0107). M6 every 0.384 um would
@@ -28,3 +30,9 @@ take every reserved track over the partitions, which the top needs for the
 outer partitions' clock, scan and strap nets, so the adopted grid keeps half
 of them free. These figures leave the top's own cells out; sign-off's run on
 the rebuilt top (r15) gives the real drop.
+
+The 1.088 um M7 straps broke the deck's maximum M7 width of 640 nm (M7.W.2,
+142 markers in r15's DRC). At 0.64 um on the same pitch the analysis gave
+2.62% on VSS, so the M7 straps are now 0.64 um wide at half the pitch (5.44
+um), the last row above. The top has not been rebuilt with it.
+

@@ -72,8 +72,9 @@ targets give 3.8% SLVT over the die (top's own cells plus four partitions).
 The top's DRC on its GDS with r14's streamed in found 142 markers of
 M7.W.2 (an M7 wire may be at most 640 nm wide) on the M7 straps, which r13
 had widened to 1.088 um; the deck ran on 221 of the die's 1,105 windows.
-flow/pdn_top.tcl now draws them 0.64 um wide. That change was not rebuilt in
-this session, so r15's IR figure (2.13%) belongs to the wider straps; r13's
-study put the M7 width alone at about 0.4 points of VDD drop.
+flow/pdn_top.tcl now draws them 0.64 um wide at half the pitch, which the
+partitions-only analysis of r13 puts at 1.38% (VDD) and 2.05% (VSS). That
+change was not rebuilt in this session, so r15's IR figure (2.13%) belongs
+to the wider straps.
 
 .. image:: ../doc/images/top_r15_routed.png
