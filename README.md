@@ -28,8 +28,9 @@ checks (slack, clocks, DRC, LVS, IR drop, power, equivalence, gate-level
 simulation, mutants, coverage among them) and fails electrical on 5 nets'
 slew. The top passes every sign-off check that was run on it (22, including
 LVS and macros on r14's GDS and IR drop with bump feeds), but it was built on
-timing views from r14's clock tree and its DRC run had not finished at
-landing. Flat timing of the pair passes in functional mode and misses
+timing views from r14's clock tree, and its DRC found 142 M7 width markers
+on the widened M7 straps; the grid script now keeps them at the deck's 0.64
+um at half the pitch, and the top has not been rebuilt with it. Flat timing of the pair passes in functional mode and misses
 scan-shift hold at FF by 1.8 ps at the top's `scan_out` ports. No level has a
 SIGNOFF PASS yet; every miss is listed in [signoff/pending](signoff/pending).
 `make handoff` builds the hand-off views of both levels.
@@ -47,7 +48,7 @@ SIGNOFF PASS yet; every miss is listed in [signoff/pending](signoff/pending).
 | SLVT share | at most 32% | 3.6% partition (r10), 1.8% top (r15), 3.6% over the die (r11) | own check |
 | Outline | about 4:1 | 3.91:1 (647.6 x 165.8 um with scan) | r15 floorplan |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.46%; top 2.13% with bump feeds (3.68% on r11's grid) | r12, r15, r13 |
-| DRC, LVS | clean | partition 0 and pass; top 0 DRC (r11, without scan) | r12, r11 |
+| DRC, LVS | clean | partition 0 and pass (r14); top LVS pass, DRC 142 M7.W.2 markers (r15, grid script since corrected) | r14, r15 |
 | Router violations, overflow | none | 0 and 0 at both levels | r14, r15 |
 | Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 17 of 20; top 28 of 30, 16 of 20 | bench `limits` |
 | Coverage | 90% lines and branches | partition 98.5 / 97.6%, top 98.7 / 97.6% | CI |
@@ -69,7 +70,8 @@ partition's slew misses on 5 nets (the ECO round that buffered them made the
 detailed router take up the whole block and was stopped) and its 57.6%
 utilization, both from the hold repair of the shift paths (over an hour at
 global routing, at a 25 ps margin that almost every shift path falls
-under); the top rebuilt on the routed r14's views, and its DRC on r14's GDS;
+under); the top rebuilt on the routed r14's views and the corrected M7 straps, with
+its DRC and IR drop measured again;
 flat timing's scan-shift hold at the top's `scan_out` ports (1.8 ps); the
 top's stations, which stay where the placer puts them; the configuration
 forward station's shared register; and the planned partition size, which
