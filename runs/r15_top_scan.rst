@@ -65,7 +65,9 @@ eight chains of this top's final netlist together with the partition netlist
 of r14's clock tree: 4,978 to 4,979 flops and four lockup latches a chain,
 both seeds, 10,470 cycles.
 
-With the routed r14 in place of its clock-tree views, the macros and LVS
+The shift simulation also passes through all eight chains of this top's
+final netlist with the routed r14's netlist (``make scan-shift-top``, two
+seeds). With the routed r14 in place of its clock-tree views, the macros and LVS
 checks of this top pass (r14's GDS streamed into the top's), and the layout
 targets give 3.8% SLVT over the die (top's own cells plus four partitions).
 
