@@ -94,3 +94,19 @@ proc report_slack {stage} {
         -digits 1 > $report_dir/${stage}_setup_paths.txt
     report_checks -path_delay min -group_path_count 5 -sort_by_slack -scenes ff -digits 1 > $report_dir/${stage}_hold_paths.txt
 }
+
+# Setup and hold repair with two hold margins: shift paths (into a scan
+# flop's SI pin, where a scan flop's output meets the next one's input) get
+# the smaller one, every other path the larger. The hold exception on the SI
+# pins lives only between the two repairs, in the calling session; nothing
+# written carries it.
+proc repair_with_hold_margins {setup_margin hold_margin shift_hold_margin args} {
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $shift_hold_margin {*}$args
+    set scan_inputs [get_pins -quiet -hierarchical */SI]
+    if {![llength $scan_inputs] || $hold_margin <= $shift_hold_margin} {
+        return
+    }
+    set_false_path -hold -to $scan_inputs
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    unset_path_exceptions -hold -to $scan_inputs
+}

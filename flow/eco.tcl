@@ -1,5 +1,7 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then
-# reroute only what changed. Rewrites route.odb in place.
+# Electrical and timing ECO on the routed database (route.odb to eco.odb).
+# Repair on the routed parasitics, legalise only the new and resized cells,
+# and route again only the nets whose pins were added, moved or resized.
+# With nothing to repair, eco.odb is route.odb unchanged.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -7,36 +9,56 @@ set ::clock_tree_built 1
 open_stage $level_dir/route.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_layer -clock $min_clock_layer-$max_layer
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/eco.spef
 foreach corner $loaded_corners {
-    read_spef -corner $corner $level_dir/eco.spef
+    read_spef -corner $corner $level_dir/route.spef
 }
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_slack eco_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_before_electrical.txt
 
-# Where every cell stands now, to find what the repair touches
+# Every cell as routed
 set before [dict create]
 foreach inst [[block] getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
+proc unchanged {inst} {
+    global before
+    set name [$inst getName]
+    return [expr {[dict exists $before $name] &&
+                  [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]}]
+}
 
 set hold_margin 10
 global_route -start_incremental
-# Slew and capacitance first: the extracted wires of a crowded layout break
-# the Liberty limits that the global-route estimate still met (r14)
+# Slew and capacitance first: the extracted wires break Liberty limits that
+# the global-route estimate still met (r14: 80 pins on 5 nets)
 repair_design -slew_margin 10
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-detailed_placement
 
-# New, moved or resized cells lose the wires on their nets
-set touched [dict create]
+# Only new and resized cells may move: every unchanged cell is locked while
+# they are legalised, and gets its own status back after
+set locked {}
 foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[unchanged $inst]} {
+        set status [$inst getPlacementStatus]
+        if {$status eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets on a new, moved or resized cell lose their wires and are routed again
+set touched [dict create]
+set changed 0
+foreach inst [[block] getInsts] {
+    if {[unchanged $inst]} continue
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -50,11 +72,33 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $touched] nets to route again"
+set handle [open $report_dir/eco_changes.txt w]
+puts $handle "eco: $changed cells new, moved or resized; [dict size $touched] nets routed again"
+foreach name [lsort [dict keys $touched]] {
+    puts $handle "  $name"
+}
+close $handle
+puts "eco: $changed cells new, moved or resized; [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-set drc_report $report_dir/eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1
+if {[dict size $touched]} {
+    set drc_report $report_dir/eco_drc.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
+    set markers 0
+    if {[file exists $drc_report]} {
+        set handle [open $drc_report r]
+        foreach line [split [read $handle] \n] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr markers
+            }
+        }
+        close $handle
+    }
+    puts "eco detailed router markers: $markers"
+    set handle [open $report_dir/eco_markers.txt w]
+    puts $handle "detailed router markers after the ECO: $markers"
+    close $handle
+}
 check_placement -verbose -report_file_name $report_dir/eco_check.txt
 global_connect
-write_stage route
+write_stage eco

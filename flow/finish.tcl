@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-open_stage $level_dir/route.odb
+open_stage $level_dir/eco.odb
 
 # Fill every gap in the rows; the taps stay where they are.
 # The placer fills each gap with the flavour of its neighbours, so every flavour is offered.

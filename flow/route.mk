@@ -41,8 +41,20 @@ $$(L_$(1))/route.stamp: flow/route.tcl $(COMMON_TCL) flow/settings/$(1).tcl $$(L
 $$(L_$(1))/route.odb: $$(L_$(1))/route.stamp
 	$$(call run,$(1),route,$(OPENROAD_ROUTE) flow/route.tcl)
 
+# Parasitics of the routed database, then the ECO on them (flow/eco.tcl)
+$$(L_$(1))/extract.stamp: flow/extract.tcl $(COMMON_TCL) flow/settings/$(1).tcl $$(L_$(1))/route.odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^))
+$$(L_$(1))/route.spef: $$(L_$(1))/extract.stamp
+	$$(call run,$(1),extract,$(OPENROAD_RUN) flow/extract.tcl)
+
+$$(L_$(1))/eco.stamp: flow/eco.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
+        constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/route.odb $$(L_$(1))/route.spef FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^))
+$$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
+	$$(call run,$(1),eco,$(OPENROAD_ROUTE) flow/eco.tcl)
+
 $$(L_$(1))/finish.stamp: flow/finish.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
-        constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/route.odb FORCE
+        constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/eco.odb FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $$(L_$(1))/final.odb: $$(L_$(1))/finish.stamp
 	$$(call run,$(1),finish,$(OPENROAD_RUN) flow/finish.tcl)
@@ -55,16 +67,11 @@ $$(L_$(1))/final.gds: $$(L_$(1))/gds.stamp
 	    --lyt $(KIT_DIR)/KLayout/asap7.lyt $$(addprefix --lef ,$(STREAM_LEFS)) $$(addprefix --gds ,$(STREAM_GDS)) \
 	    $$(STREAM_EXTRA_$(1)) --black-box '$(STREAM_BLACK_BOXES)' --out $$@)
 
-# Timing ECO on the routed database, run by hand when a few misses remain
-# after routing. It rewrites route.odb, so final-$(1) then finishes again.
-.PHONY: eco-$(1)
-eco-$(1):
-	$$(call run,$(1),eco,$(OPENROAD_ROUTE) flow/eco.tcl)
-
-.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) global-route-$(1) route-$(1) eco-$(1) final-$(1)
 cts-$(1): $$(L_$(1))/cts.odb
 global-route-$(1): $$(L_$(1))/global_route.odb
 route-$(1): $$(L_$(1))/route.odb
+eco-$(1): $$(L_$(1))/eco.odb
 final-$(1): $$(L_$(1))/final.odb $$(L_$(1))/final.gds
 endef
 

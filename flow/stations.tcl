@@ -39,11 +39,41 @@ proc station_box {spec} {
     error "unknown station region $spec"
 }
 
+# Registers that drive a block output of the given names directly. Synthesis
+# names a register after one of the wires it drives, so a station register
+# that also feeds local logic can carry the local name (r14: the forward
+# station's o_cfg_req_addr[2] register is named after poly_high).
+proc port_registers {patterns} {
+    set found {}
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set matched 1
+                break
+            }
+        }
+        set net [$bterm getNet]
+        if {!$matched || $net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+                lappend found [[$iterm getInst] getName]
+            }
+        }
+    }
+    return $found
+}
+
 set moved_stations {}
 set handle [open $report_dir/stations.txt w]
 foreach region $station_regions {
     lassign $region name spec patterns
     lassign [station_box $spec] xlo ylo xhi yhi
+    set port_driven [dict create]
+    foreach inst_name [port_registers $patterns] {
+        dict set port_driven $inst_name 1
+    }
     # Keep clear of the region's edges by a row and a few sites
     set margin 1.0
     set count 0
@@ -58,7 +88,7 @@ foreach region $station_regions {
                 break
             }
         }
-        if {!$matched} continue
+        if {!$matched && ![dict exists $port_driven $inst_name]} continue
         incr count
         lassign [$inst getLocation] x y
         set width [microns [[$inst getMaster] getWidth]]
