@@ -51,7 +51,11 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in*}]
 # Each scan_out leaves a lockup latch, which opens on the falling edge, so
 # its budget counts from that edge.
 set_output_delay {*}$core_outside -clock_fall -max 250 [get_ports scan_out*]
-set_output_delay {*}$core_outside -clock_fall -min 0 [get_ports scan_out*]
+# The minimum is 15 ps below the reference: across the hierarchy the same
+# reference takes in the partitions' registers too and comes about 13 ps
+# later (flat timing of r15 with r14 missed hold here by 1.8 ps), so the
+# top keeps that margin on its scan outputs itself.
+set_output_delay {*}$core_outside -clock_fall -min -15 [get_ports scan_out*]
 
 # Scan hops leaving a partition's chain end carry no data in functional mode,
 # because scan_en holds every scan flop on its D input (sign-off's rtl and

@@ -46,7 +46,11 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # Each scan_out leaves a lockup latch, which opens on the falling edge, so
 # its half of the period counts from that edge.
 set_output_delay {*}$core_outside -clock_fall -max 5000 [get_ports scan_out*]
-set_output_delay {*}$core_outside -clock_fall -min 0 [get_ports scan_out*]
+# The minimum is 15 ps below the reference: across the hierarchy the same
+# reference takes in the partitions' registers too and comes about 13 ps
+# later (flat timing of r15 with r14 missed hold here by 1.8 ps), so the
+# top keeps that margin on its scan outputs itself.
+set_output_delay {*}$core_outside -clock_fall -min -15 [get_ports scan_out*]
 
 set axi_outside [at_mean_arrival clk_axi]
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]
