@@ -55,10 +55,27 @@ proc port_registers {patterns} {
             }
         }
         set net [$bterm getNet]
-        if {!$matched || $net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-                lappend found [[$iterm getInst] getName]
+        if {!$matched} continue
+        # Back through buffers and inverters to the register
+        for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                    break
+                }
+            }
+            if {$driver eq ""} break
+            if {[[$driver getMaster] isSequential]} {
+                lappend found [$driver getName]
+                break
+            }
+            if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+            set net NULL
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
             }
         }
     }
