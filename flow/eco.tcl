@@ -81,6 +81,21 @@ close $handle
 puts "eco: $changed cells new, moved or resized; [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
+# A fresh session's detailed router walks the whole block in every pass and
+# finds its own old wires in conflict (r16: 615 markers after the first
+# pass over 12 rerouted nets, 533 after the second, 20 minutes a pass). So
+# once anything has changed, every signal wire goes and the whole block is
+# routed again on its guides, which only the touched nets have changed.
+if {[dict size $touched]} {
+    foreach net [[block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
 if {[dict size $touched]} {
     set drc_report $report_dir/eco_drc.rpt
     detailed_route -output_drc $drc_report -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1

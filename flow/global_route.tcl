@@ -30,7 +30,9 @@ report_slack global_route_unrepaired
 set hold_margin 25
 set shift_hold_margin 10
 global_route -start_incremental
-repair_design
+# Extracted wires of the routed r14 read up to 15% more slew than this
+# estimate (80 pins over the Liberty limit on 5 long nets), so repair to 20% below it
+repair_design -slew_margin 20
 repair_with_hold_margins $setup_margin $hold_margin $shift_hold_margin -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_congestion.rpt
