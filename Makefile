@@ -129,6 +129,8 @@ $(BUILD_DIR)/partition/views/tracking_partition_%.lib: $(BUILD_DIR)/partition/vi
 	$(call run,partition,views_$*,VIEW_CORNER=$* $(OPENROAD_RUN) flow/views_partition.tcl)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+# Global placement sources the station script
+$(foreach level,$(LEVELS),$(eval $(BUILD_DIR)/$(level)/global_place.stamp: flow/stations.tcl))
 
 .PHONY: views-partition place synth clean FORCE
 views-partition: $(PARTITION_VIEWS)
