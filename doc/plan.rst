@@ -403,6 +403,30 @@ arrival at the registers. Every port is driven by ``BUFx4_ASAP7_75t_R`` and
 every output loads 4 fF. In ``scan_shift`` every port has half the 10 ns
 period.
 
+Repair margins
+--------------
+
+Hold is repaired with margin for the parasitics that come later: 15 ps after
+the clock tree, 25 ps on the global routes, 10 ps on the routed and
+extracted database. Shift paths, where a scan flop's output goes straight to
+the next one's scan input, get 10 ps at every stage. Holding those to 25 ps
+cost r14 over an hour of repair and about 1,600 um2 of buffers. 10 ps still
+covers the few picoseconds by which hold inside a block can read worse in
+flat timing than in the block alone.
+
+Slew is repaired on the global routes to 20% below the Liberty limit
+(0.32 ns), because extraction of the routed r14 read up to 15% more slew on
+long, high-fanout nets than the estimate. The top keeps 15 ps of extra hold
+margin on ``scan_out``, since flat timing counts the port reference over the
+partitions' registers as well, and that reference lies about 13 ps later.
+
+After detailed routing the database is extracted and repaired once more
+(``flow/eco.tcl``). If the repair changes nothing, the routed database goes
+on unchanged. Otherwise the new and resized cells are legalised with every
+other cell locked, and the whole block is routed again on its guides,
+because the detailed router, started again on a routed database, walks the
+whole block in every pass and does not converge on its own old wires.
+
 Scan
 ----
 
