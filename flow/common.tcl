@@ -109,4 +109,8 @@ proc repair_with_hold_margins {setup_margin hold_margin shift_hold_margin args} 
     set_false_path -hold -to $scan_inputs
     repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
     unset_path_exceptions -hold -to $scan_inputs
+    # The second pass can load a flop's output that also feeds a scan input
+    # (r18: one shift path at -3.5 ps after it), so every path is repaired
+    # to the smaller margin once more
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $shift_hold_margin
 }
