@@ -191,12 +191,20 @@ configuration forward  2.0 to 6.3 um                138.9, 141.1 um
 configuration response 1.9 to 6.3 um                140.0, 130.8 um
 ====================== ============================ ==============
 
-Two misses remain. The configuration forward register still has 49 flops,
-because synthesis shares the flop of ``o_cfg_req_addr[2]`` with
-``u_config_endpoint.poly_high``. In the top, the valid, start and swap flops
-of the sample input, two of the equalizing flops and 68 of the drift
-filter's flops lie just outside their thirds of the spine. Moving the top's
+Misses remain at both levels. The configuration forward station of r14
+(and of r16, its ECO) has 49 flops in the strip, not 50. Its register for
+``o_cfg_req_addr[2]`` is also the endpoint's own ``request_address[2]``,
+which the decoder reads as ``poly_high``, and synthesis names the flop
+after that wire, so the station script did not match it by name. The
+script now also takes every register that drives a station port, through
+the port buffers, and the rebuild r18 moved 487 registers (r14: 486) into
+the strip. No routed partition has it yet.
+
+In the top, the valid and start flops of the sample input, two of the
+equalizing flops, 62 of the drift filter's flops and 65 of the records
+merge's lie just outside their thirds of the spine. Moving the top's
 stations into their thirds after placement made the second placement
 diverge (GPL-0305), so the top's stations are left where the placer puts
-them for now. The crossings' layers and hold buffers are measured once the
-top is routed on the scan partition.
+them. On the routed top r17, every crossing is straight and direct, but
+165 of the 508 crossings also use M2 or M3 in the channels, where the plan
+has M4 and M5 only.

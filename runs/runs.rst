@@ -25,6 +25,9 @@ r12   partition  rebuilt from the tree        sign-off         +15.6     0      
 r13   top        grid study (IR, bumps)       analysis         n/a       n/a       n/a       n/a      n/a   drop 2.79/3.68% to 1.64/2.14%
 r14   partition  scan, stations, pin pairs    sign-off         +14.7     0         +9.2      0        0     11,276 um2 placed, 57.6%
 r15   top        scan, new grid, r14 views    sign-off (part)  +36.9     0         +11.0     0        n/a   die 647.6 x 165.8, 91.2%
+r16   partition  ECO on r14: slew, full route sign-off         +10.2     0         +9.5      0        0     11,278 um2 placed, 57.6%
+r17   top        r14 routed views, M7 0.64 um sign-off         +30.3     0         +9.0      0        0     die 647.6 x 165.8, 91%
+r18   partition  rebuild, split hold margins  global route     -14.7     -265.4    -3.5      0        n/a   12,805 um2, 56%
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
@@ -36,5 +39,8 @@ mutants <r09_partition_mutants.rst>`_, `r10: partition routed
 <r10_partition_routed.rst>`_, `r11: first routed top <r11_top_routed.rst>`_,
 `r12: partition sign-off <r12_partition_signoff.rst>`_, `r13: top grid and
 IR drop <r13_top_grid_ir.rst>`_, `r14: partition with scan
-<r14_partition_scan.rst>`_, `r15: top with scan <r15_top_scan.rst>`_. Slack
-is the flow's final report at r11, and sign-off's at r12, r14 and r15.
+<r14_partition_scan.rst>`_, `r15: top with scan <r15_top_scan.rst>`_, `r16: partition ECO
+<r16_partition_eco.rst>`_, `r17: top on routed views <r17_top_routed_views.rst>`_,
+`r18: partition rebuild <r18_partition_rebuild.rst>`_. Slack is the flow's
+final report at r11, sign-off's at r12 and r14 to r17, and the flow's global
+route report at r18, whose detailed routing was stopped.
