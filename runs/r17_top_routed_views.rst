@@ -56,4 +56,17 @@ The DRC ran on the windows that sign-off draws (221 of 1,105), not on the
 whole die. The checks that do not depend on the layout (bench, mutants,
 coverage, rtl) were not run on r17. They passed on r15 with the same RTL.
 
+After r16 passed, the top's whole run was made with r16's GDS and views as
+the partition (``signoff run signoff/tracking_engine.toml --record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS tracking_engine: 30 passed; not applicable: frozen, antenna, faults, record
+   setup_slack_ns 0.030322   hold_slack_ns 0.009012   clock_slew_ps 26.8   port_skew_ns 0.084
+   ir_drop_pct 1.956   drc_violations 0   power_mw 117.1   all_levels_cells 246,133
+
+The top's netlist and layout were built against r14's views. r16 changes
+no pin and no part of the abstract, and moves the partition's mean clock
+latency by 0.5 ps, so the top was not rebuilt for it.
+
 .. image:: ../doc/images/top_r17_routed.png

@@ -21,22 +21,26 @@ in [doc/integration.rst](doc/integration.rst). Runs and their records are in
 
 ## Status
 
-The partition is **signed off**: `signoff run signoff/tracking_partition.toml
---record` gave SIGNOFF PASS on run r16 (27 checks, among them slack,
-electrical, clocks, DRC, LVS, IR drop, equivalence, gate-level simulation,
-mutants and coverage), recorded in [runs/signoff.csv](runs/signoff.csv) at
-the commit that added it. r16 is the routed r14 with an ECO that buffered
-five long nets for slew and routed the block again. The top is **not signed
-off** yet. Its layout r17, built on the routed r14's views, passed every
-sign-off check that was run on it with r14 as its partition (timing, clocks,
-electrical, DRC, LVS, IR drop with bump feeds, power, equivalence, gate-level
-simulation among them), and its whole run with r16 was started but had not
-finished when these figures were written. The RTL is frozen at commit
-`b1c46f8`. Every miss is listed in [signoff/pending](signoff/pending).
+Both levels are **signed off**. `signoff run --record` gave SIGNOFF PASS on
+the partition's run r16 (27 checks) and then on the top's run r17 with r16
+as its partition (30 checks, levels among them), recorded in
+[runs/signoff.csv](runs/signoff.csv). Among the checks are slack and hold at
+every corner in both modes, electrical limits, clocks, DRC, LVS, static IR
+drop with bump feeds, power, equivalence, gate-level simulation, mutants and
+coverage. r16 is the routed r14 with an ECO that buffered five long nets for
+slew and routed the block again. r17 was built on the routed r14's views,
+which r16 leaves unchanged but for timing arcs through the repaired nets
+and 0.5 ps of clock latency. The RTL is frozen at commit `b1c46f8`. The
+project's own checks still miss on flat timing's scan-shift hold at the
+top's `scan_out` ports, partition utilization and the bus plan, and
+`make signoff` has not been run through from a clean checkout. Every miss is
+listed in [signoff/pending](signoff/pending). The figures below come from
+those runs, on the files of commit `f0bda0c`, unless the row names another
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS | partition: sign-off setup +10.2, hold +9.5 ps (r16); top: +30.3 / +9.0 ps (sign-off, r17); flat: func +13.9 ps setup SS, +9.9 ps hold FF; scan_shift hold at FF -30.0 ps on 8 `scan_out` paths | r16, r17 |
+| Core clock | 800 MHz at SS | partition: sign-off setup +10.2, hold +9.5 ps (r16); top: +30.3 / +9.0 ps (sign-off, r17 with r16); flat: func +13.9 ps setup SS, +9.9 ps hold FF; scan_shift hold at FF -30.0 ps on 8 `scan_out` paths | r16, r17 |
 | Sample latency | at most 6 cycles (planned 5) | 5 | bench `+test=workload` |
 | Correction latency | at most 16 cycles (planned 12) | 12 | bench `+test=workload` |
 | Cycles per 1 ms sub-integration | 512 | 512 | bench `+test=workload` |
@@ -47,7 +51,7 @@ finished when these figures were written. The RTL is frozen at commit
 | SLVT share | at most 32% | 3.8% partition, 2.2% top, 3.8% over the die | r16, r17 (own check) |
 | Outline | about 4:1 | 3.91:1 (647.6 x 165.8 um) | r17 |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.47%; top 1.27% VDD, 1.96% VSS with bump feeds | r16, r17 |
-| DRC, LVS | clean | partition 0 and LVS pass; top DRC pass on sign-off's 221 windows, LVS pass | r16, r17 |
+| DRC, LVS | clean | partition 0 and LVS pass; top DRC pass on sign-off's windows, LVS pass | r16, r17 |
 | Max slew | 0.32 ns (Liberty) | partition pass (r14: 80 pins over, mended by the ECO); top pass | r16, r17 |
 | Router violations, overflow | none | 0 and 0 at both levels | r16, r17 |
 | Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 17 of 20; top 28 of 30, 16 of 20 | bench `limits` |
@@ -66,18 +70,17 @@ broken copy, and passing on r16 and r17); flat timing across both levels;
 own checks of the layout targets and of the bus plan; `make handoff` (built
 from r16 and r17) and `make signoff`.
 
-Open, each with its row in [signoff/pending](signoff/pending) where it has
-one: the top's whole sign-off run on r16; flat timing's scan-shift hold at FF
-(-30.0 ps at the top's `scan_out` ports, where flat timing's port reference
-is a clock pin inside a partition, at least 30 ps later than the top's own); the
-partition's 57.6% utilization (the rebuild r18 reached 56% at global routing
-and was not routed); the configuration forward station's last register in
-the routed partition, the top's stations and the crossings' layers (bus-plan
-check); and the planned partition size, which the design exceeds by 2.5
-times (within sign-off's size check). `make signoff` from a clean checkout
-was not run through: r16 and r17 were built stage by stage with the scripts
-that their records name, and the rebuild r18 from the current scripts was
-stopped in detailed routing.
+Open, each with its row in [signoff/pending](signoff/pending): flat timing's
+scan-shift hold at FF (-30.0 ps on the 8 `scan_out` paths, where flat
+timing's port reference is a clock pin inside a partition, at least 30 ps
+later than the top's own); the partition's 57.6% utilization (the rebuild
+r18 reached 56% at global routing and was not routed); and the bus plan
+(the configuration forward station's last register in the routed partition,
+the top's stations and the crossings' layers). `make signoff` from a clean
+checkout was not run through: r16 and r17 were built stage by stage with
+the scripts that their records name, and the rebuild r18 from the current
+scripts was stopped in detailed routing. The planned partition size is
+exceeded by 2.5 times (within sign-off's size check).
 
 Sign-off is the machine's `signoff` command. Where this README or runs/ give
 a figure from the project's own scripts, the run record says which.
