@@ -69,4 +69,25 @@ The top's netlist and layout were built against r14's views. r16 changes
 no pin and no part of the abstract, and moves the partition's mean clock
 latency by 0.5 ps, so the top was not rebuilt for it.
 
+Flat timing of r17 with r16 (``make flat-timing``, both final netlists with
+each instance's parasitics) against the levels' own sign-off figures, in ps:
+
+.. code-block:: text
+
+   Mode        Corner Check    Top flat      Top alone  Partitions flat  Partition alone
+   func        ss     setup        30.3           30.3             13.9             10.2
+   func        ff     hold          9.9            9.0             12.2              9.5
+   scan_shift  ss     hold         31.8           31.8             40.8             34.2
+   scan_shift  ff     hold        -30.0            9.0             16.0              9.5
+
+Every path inside the partitions and between them and the top passes. The
+8 misses are the paths from the top's chain-end lockup latches to
+``scan_out``. Flat timing takes the port reference over every register, and
+here it is a clock pin inside ``u_partition_1`` (331.6 ps after the falling
+edge at FF), at least 30 ps later than the reference of the top alone. The
+15 ps of extra margin on ``scan_out`` in the top's SDC does not cover that,
+and the flat miss grew from 1.8 ps (r15 with r14) to 30.0 ps. Either more
+delay on those 8 paths or a decision on the reference of the flat check is
+the next step.
+
 .. image:: ../doc/images/top_r17_routed.png
