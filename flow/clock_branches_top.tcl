@@ -199,3 +199,37 @@ proc clock_branches_after_tree {} {
     }
     close $handle
 }
+
+# The other clocks (clk_axi) against clk's registers, at both corners
+# The builder balances each clock on its own, and clk_axi's tree is far
+# shorter than clk's, whose top registers wait for the partitions. We delay
+# clk_axi at its port. r23 did so with RVT buffers at SS alone, and its
+# registers then led clk's by 39 ps at FF, which cost flat timing's shift
+# hold at FF on the scan_out paths that its lockup latches launch. Each step
+# now adds the buffer whose FF/SS ratio is nearer what the remaining gap
+# needs, as for the partitions' branches, until the gap is under 10 ps at SS
+# and 6 ps at FF. Delay can only be added, so an overshoot ends the loop.
+proc balance_other_clocks {report_file} {
+    global balance_buffer_high balance_buffer_low
+    set reference [get_name [lindex [all_clocks] 0]]
+    set handle [open $report_file w]
+    foreach clock [lrange [all_clocks] 1 end] {
+        set name [get_name $clock]
+        set port_net [[[block] findBTerm [get_name [lindex [get_property $clock sources] 0]]] getNet]
+        set added 0
+        while {1} {
+            set gap_ss [expr {[mean_clock_arrival $reference ss] - [mean_clock_arrival $name ss]}]
+            set gap_ff [expr {[mean_clock_arrival $reference ff] - [mean_clock_arrival $name ff]}]
+            puts $handle [format "%-8s %2d buffers: %s registers lead %s's by %6.1f ps at SS, %6.1f ps at FF" \
+                $name $added $name $reference $gap_ss $gap_ff]
+            if {$gap_ss < 10.0 && $gap_ff < 6.0} break
+            if {$gap_ss < -10.0 || $gap_ff < -6.0 || $added >= 60} break
+            set ratio [expr {$gap_ss > 1.0 ? $gap_ff / $gap_ss : 10.0}]
+            set cell [expr {$ratio > 0.59 ? $balance_buffer_high : $balance_buffer_low}]
+            insert_buffer -buffer_cell $cell -net [$port_net getName] -buffer_name ${name}_balance_$added
+            incr added
+            estimate_parasitics -placement
+        }
+    }
+    close $handle
+}

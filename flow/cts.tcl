@@ -111,28 +111,14 @@ if {[info exists clock_branch_script]} {
 }
 
 # Balance the other clocks to the first
-# The builder balances each clock on its own. Every path between clk and
-# clk_axi is timed synchronously, so we delay the earlier root with buffers
-# at its port until the register means agree within half a buffer.
-set reference_clock [get_name [lindex [all_clocks] 0]]
-set clock_balance_buffer BUFx4_ASAP7_75t_${flop_vt}
-set handle [open $report_dir/cts_balance.txt w]
-foreach clock [lrange [all_clocks] 1 end] {
-    set name [get_name $clock]
-    set port_net [[[block] findBTerm [get_name [lindex [get_property $clock sources] 0]]] getNet]
-    set added 0
-    while {1} {
-        set target [mean_clock_arrival $reference_clock ss]
-        set mean [mean_clock_arrival $name ss]
-        puts $handle [format "%-8s mean %6.1f ps against %6.1f ps with %d buffers" $name $mean $target $added]
-        if {$target - $mean < 10 || $added >= 40} break
-        insert_buffer -buffer_cell $clock_balance_buffer -net [$port_net getName] \
-            -buffer_name ${name}_balance_$added
-        incr added
-        estimate_parasitics -placement
+# Every path between clk and clk_axi is timed synchronously. The level that
+# has a second clock balances it in its clock branch script, at both corners.
+if {[llength [all_clocks]] > 1} {
+    if {![llength [info procs balance_other_clocks]]} {
+        error "[llength [all_clocks]] clocks and no balance_other_clocks in the level's clock branch script"
     }
+    balance_other_clocks $report_dir/cts_balance.txt
 }
-close $handle
 
 # Port budgets now follow the tree: read the constraints again with it built
 read_sdc $::env(SDC_FILE)

@@ -173,21 +173,40 @@ foreach west $west_ports {
 }
 
 # Spread the east ports over the core height on M4 tracks
+# The top's rows run through the channels and the spine, and each of their
+# M1/M2 rails (every 0.27 um) carries an M2-to-M5 via stack under each M5
+# strap there. The stacks' M4 landings block the M4 tracks next to the rail:
+# in r23 every crossing whose pin lay within 0.045 um of a top rail stepped
+# onto M2 and M3 around them (168 of 508), and nearly none further away
+# (doc/bus_plan.rst). The top places the partition's origin 0.186 um above
+# one of its rails (flow/floorplan_top.tcl, which checks it), so its rails
+# meet this edge at top_rail_phase + k x 0.27 um, and the ports take only
+# tracks at least rail_clearance from those lines.
 set track_offset 0.012
 set track_pitch 0.048
 set pin_length 0.240
 set pin_width 0.024
 set first_track [expr {int(ceil(($core_bottom + 1.0 - $track_offset) / $track_pitch))}]
 set last_track [expr {int(floor(($core_top - 1.0 - $track_offset) / $track_pitch))}]
-set count [llength $east_ports]
-set step [expr {double($last_track - $first_track) / max($count - 1, 1)}]
-if {$step < 2} {
-    error "$count ports do not fit on the east edge"
+set free_tracks {}
+for {set track $first_track} {$track <= $last_track} {incr track} {
+    set y [expr {$track_offset + $track * $track_pitch}]
+    set phase [expr {fmod($y - $top_rail_phase + 100 * $row_height, $row_height)}]
+    if {min($phase, $row_height - $phase) >= $rail_clearance - 1e-6} {
+        lappend free_tracks $track
+    }
 }
+set count [llength $east_ports]
+set step [expr {double([llength $free_tracks] - 1) / max($count - 1, 1)}]
+if {$step < 2} {
+    error "$count ports do not fit on the east edge ([llength $free_tracks] tracks clear of the top's rails)"
+}
+puts [format "east ports: %d on %d of %d M4 tracks clear of the top's rails" \
+    $count [llength $free_tracks] [expr {$last_track - $first_track + 1}]]
 
 set index 0
 foreach east $east_ports {
-    set track [expr {$first_track + int(round($index * $step))}]
+    set track [lindex $free_tracks [expr {int(round($index * $step))}]]
     set y [expr {$track_offset + $track * $track_pitch}]
     place_pin -pin_name $east -layer $pin_layer -pin_size [list $pin_length $pin_width] \
         -location [list [expr {$die_width - $pin_length / 2}] $y]

@@ -137,6 +137,39 @@ foreach {side ports} [list south $south north $north] {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Partition pins against the top's rails
+# Each rail of the channels and the spine carries via stacks up to the M5
+# straps, whose M4 landings block the M4 tracks next to it; the partition
+# puts its edge pins clear of these lines (top_rail_phase in
+# flow/settings/partition.tcl). A partition placed at another height, or
+# built with other pins, fails here rather than in the bus plan after routing.
+set rail_clearance 0.048
+set rail_base [microns [lindex [[lindex [[block] getRows] 0] getOrigin] 1]]
+set near_rails {}
+set edge_pins 0
+foreach name $partitions {
+    set inst [[block] findInst $name]
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] ne "M4"} continue
+                set centre [expr {[microns [$box yMin]] + [microns [expr {([$geometry yMin] + [$geometry yMax]) / 2}]]}]
+                set phase [expr {fmod($centre - $rail_base + 1000 * $row_height, $row_height)}]
+                incr edge_pins
+                if {min($phase, $row_height - $phase) < $rail_clearance - 1e-6} {
+                    lappend near_rails [format "%s/%s at %.3f um" $name [[$iterm getMTerm] getName] $centre]
+                }
+            }
+        }
+    }
+}
+puts "partition M4 pins: $edge_pins, [llength $near_rails] within $rail_clearance um of a top rail"
+if {[llength $near_rails]} {
+    error "[llength $near_rails] partition pins lie within $rail_clearance um of a top rail: [join [lrange $near_rails 0 4] {, }]"
+}
+
 # Tie cells: one per load
 foreach tie [list $tie_high $tie_low] {
     lassign $tie cell port

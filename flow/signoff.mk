@@ -3,22 +3,42 @@
 # and runs outside CI. Each step runs even if an earlier one failed, and the
 # verdicts are listed at the end; any failure fails the target. Both sign-off
 # runs record their figures in runs/signoff.csv.
+#
+# Three phases, so that the cores stay busy without two makes ever sharing a
+# stage: the partition to GDS with the top's synthesis beside it in one make;
+# then the partition's sign-off run beside the top's build (sign-off reads
+# finished files and runs no stage); then the top's sign-off run beside the
+# hand-off and the own checks, which run at THREADS. The partition's sign-off
+# run beside the top's 8-thread routing takes 6 cores, the top's 10.
 
-SIGNOFF_STEPS := \
-    final-partition views-final-partition signoff-partition \
-    final-top bumps-top signoff-top handoff \
-    reset-four-state scan-chains scan-chains-fault scan-shift-partition scan-shift-top scan-shift-fault flat-timing flat-timing-fault \
-    layout-targets-partition layout-targets-top layout-targets-fault bus-plan bus-plan-fault
+SIGNOFF_CORES_BESIDE ?= 6
+SIGNOFF_CORES_TOP ?= 10
+SIGNOFF_CHECKS := \
+    handoff reset-four-state scan-chains scan-chains-fault scan-shift-partition scan-shift-top scan-shift-fault \
+    flat-timing flat-timing-fault layout-targets-partition layout-targets-top layout-targets-fault bus-plan bus-plan-fault
 
 .PHONY: signoff signoff-partition signoff-top
 signoff:
 	@mkdir -p "$$(readlink -m $(BUILD_DIR))"
-	@rm -f $(BUILD_DIR)/signoff_verdicts.txt
-	@for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
-	    echo "$$verdict $$step" | tee -a $(BUILD_DIR)/signoff_verdicts.txt; \
-	done
+	@rm -f $(BUILD_DIR)/signoff_verdicts.txt $(BUILD_DIR)/signoff_beside.txt
+	@step() { name=$$1; shift; \
+	    if $(MAKE) --no-print-directory "$$@"; then verdict=PASS; else verdict=FAIL; fi; \
+	    echo "$$verdict $$name" | tee -a $(BUILD_DIR)/signoff_verdicts.txt; }; \
+	beside() { name=$$1; shift; \
+	    { if $(MAKE) --no-print-directory "$$@" > $(BUILD_DIR)/$$name.out 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	      echo "$$verdict $$name" >> $(BUILD_DIR)/signoff_beside.txt; } & }; \
+	step final-partition -j2 final-partition synth-top; \
+	step views-final-partition views-final-partition; \
+	beside signoff-partition signoff-partition SIGNOFF_CORES=$(SIGNOFF_CORES_BESIDE); \
+	step final-top final-top; \
+	step bumps-top bumps-top; \
+	wait; \
+	beside signoff-top signoff-top SIGNOFF_CORES=$(SIGNOFF_CORES_TOP); \
+	for check in $(SIGNOFF_CHECKS); do step $$check $$check; done; \
+	wait; \
+	cat $(BUILD_DIR)/signoff_beside.txt >> $(BUILD_DIR)/signoff_verdicts.txt
 	@echo "make signoff verdicts:"; cat $(BUILD_DIR)/signoff_verdicts.txt
+	@test $$(grep -c '^PASS' $(BUILD_DIR)/signoff_verdicts.txt) -eq $$(( $(words $(SIGNOFF_CHECKS)) + 6 ))
 	@! grep -q '^FAIL' $(BUILD_DIR)/signoff_verdicts.txt
 
 signoff-partition:

@@ -19,6 +19,11 @@ set macro_halo 2.0
 # A memory origin on this grid keeps its M4 pins on the M4 tracks
 set macro_grid {0.048 0.048}
 set pin_layer M4
+# The top's rails cross the east and west edges at this height plus a
+# multiple of the row height (partition coordinates, um); ports keep
+# rail_clearance from them (flow/floorplan_partition.tcl)
+set top_rail_phase 0.084
+set rail_clearance 0.048
 set min_route_layer M2
 set min_clock_layer M4
 set max_layer M6
