@@ -157,14 +157,22 @@ partitions over the inner ones there.
 
 The channel's cell rows are fed by via stacks from their M2 rails up to the
 M5 straps, two pairs of straps in each channel, and each stack takes M4 at
-its rail. A crossing whose pin lies on the M4 track next to a rail therefore
-steps to the neighbouring track around the stack, through M3 and M2 vias,
-which costs 0.2 to 0.5 um of M2 and M3 wire a step. Such steps are part of
-the plan. A crossing meets the stacks of at most two straps of a rail, so it
-may hold at most 1 um of M2 and M3 wire in all, and no crossing runs in the
-channel below M4. In r17, 119 of the 508 crossings stepped (0.19 to 0.92 um),
-and 46 in the channel between ``u_partition_2`` and ``u_partition_3`` ran
-about 3 um on M2, which the check fails.
+its rail. A crossing whose pin lies on an M4 track next to a rail steps to
+the neighbouring track around the stack, through M3 and M2 vias, at 0.2 to
+0.5 um of M2 and M3 wire a step, and where the router finds no free
+neighbour it runs on M2 past several stacks. In r23, every crossing whose
+pin lay within 0.045 um of a top rail used M2 and M3 (168 of them, up to
+4.07 um), and of the 340 pins further away only two did. The partition
+therefore puts its edge pins only on M4 tracks at least 0.048 um from the
+lines where the top's rails meet its edges (0.084 um + k x 0.27 um in the
+partition's coordinates, since the top places its origin 0.186 um above a
+top rail): 2,229 of the 3,344 tracks along the edge, for 359 east ports.
+The top's floorplan stops if any partition pin lies nearer a rail than
+that. A crossing may still meet a stack's landing where the router takes
+another track, so it may hold at most 1 um of M2 and M3 wire in all, and no
+crossing runs in the channel below M4. In r17, 119 of the 508 crossings
+stepped (0.19 to 0.92 um), and 46 in the channel between ``u_partition_2``
+and ``u_partition_3`` ran about 3 um on M2, which the check fails.
 
 ================================ ====== ==============
 Wiring                           Layers Most wire (um)

@@ -208,7 +208,11 @@ proc clock_branches_after_tree {} {
 # hold at FF on the scan_out paths that its lockup latches launch. Each step
 # now adds the buffer whose FF/SS ratio is nearer what the remaining gap
 # needs, as for the partitions' branches, until the gap is under 10 ps at SS
-# and 6 ps at FF. Delay can only be added, so an overshoot ends the loop.
+# and 6 ps at FF. Delay can only be added: a buffer whose largest step so
+# far would overshoot (clk_axi more than 10 ps late at SS or 6 ps at FF)
+# gives way to the other, and the loop ends when both would. The first
+# version took the ratio's choice alone, and its last RVT step (35 ps) left
+# clk_axi 17.7 ps late at SS, where an SLVT step (14 ps at most) served.
 proc balance_other_clocks {report_file} {
     global balance_buffer_high balance_buffer_low
     set reference [get_name [lindex [all_clocks] 0]]
@@ -216,19 +220,45 @@ proc balance_other_clocks {report_file} {
     foreach clock [lrange [all_clocks] 1 end] {
         set name [get_name $clock]
         set port_net [[[block] findBTerm [get_name [lindex [get_property $clock sources] 0]]] getNet]
+        set steps [dict create]
         set added 0
+        set gap_ss [expr {[mean_clock_arrival $reference ss] - [mean_clock_arrival $name ss]}]
+        set gap_ff [expr {[mean_clock_arrival $reference ff] - [mean_clock_arrival $name ff]}]
         while {1} {
-            set gap_ss [expr {[mean_clock_arrival $reference ss] - [mean_clock_arrival $name ss]}]
-            set gap_ff [expr {[mean_clock_arrival $reference ff] - [mean_clock_arrival $name ff]}]
             puts $handle [format "%-8s %2d buffers: %s registers lead %s's by %6.1f ps at SS, %6.1f ps at FF" \
                 $name $added $name $reference $gap_ss $gap_ff]
-            if {$gap_ss < 10.0 && $gap_ff < 6.0} break
-            if {$gap_ss < -10.0 || $gap_ff < -6.0 || $added >= 60} break
+            if {($gap_ss < 10.0 && $gap_ff < 6.0) || $added >= 60} break
             set ratio [expr {$gap_ss > 1.0 ? $gap_ff / $gap_ss : 10.0}]
-            set cell [expr {$ratio > 0.59 ? $balance_buffer_high : $balance_buffer_low}]
+            set candidates [expr {$ratio > 0.59 ? [list $balance_buffer_high $balance_buffer_low] \
+                                                : [list $balance_buffer_low $balance_buffer_high]}]
+            set cell ""
+            foreach candidate $candidates {
+                if {[dict exists $steps $candidate]} {
+                    lassign [dict get $steps $candidate] step_ss step_ff
+                    if {$gap_ss - $step_ss < -10.0 || $gap_ff - $step_ff < -6.0} continue
+                }
+                set cell $candidate
+                break
+            }
+            if {$cell eq ""} {
+                puts $handle "$name: either buffer would overshoot"
+                break
+            }
             insert_buffer -buffer_cell $cell -net [$port_net getName] -buffer_name ${name}_balance_$added
             incr added
             estimate_parasitics -placement
+            set last_ss $gap_ss
+            set last_ff $gap_ff
+            set gap_ss [expr {[mean_clock_arrival $reference ss] - [mean_clock_arrival $name ss]}]
+            set gap_ff [expr {[mean_clock_arrival $reference ff] - [mean_clock_arrival $name ff]}]
+            set step_ss [expr {$last_ss - $gap_ss}]
+            set step_ff [expr {$last_ff - $gap_ff}]
+            if {[dict exists $steps $cell]} {
+                lassign [dict get $steps $cell] most_ss most_ff
+                set step_ss [expr {max($step_ss, $most_ss)}]
+                set step_ff [expr {max($step_ff, $most_ff)}]
+            }
+            dict set steps $cell [list $step_ss $step_ff]
         }
     }
     close $handle
