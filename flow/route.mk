@@ -21,6 +21,9 @@ STREAM_INPUTS_top := $(BUILD_DIR)/partition/final.gds
 ROUTE_VIEWS_top := $(BUILD_DIR)/partition/views/final.done
 # The top feeds the partitions' clock pins over its own branches
 CTS_EXTRA_top := flow/clock_branches_top.tcl
+# The top's repair stages run behind a script that keeps new cells off the
+# partitions at each legalization, and then sources the stage's own script
+REPAIR_WRAPPER_top := flow/legalize_top.tcl
 
 #   $(call route_rules,LEVEL)
 define route_rules
@@ -31,10 +34,10 @@ $$(L_$(1))/cts.odb: $$(L_$(1))/cts.stamp
 	$$(call run,$(1),cts,$(OPENROAD_RUN) flow/cts.tcl)
 
 $$(L_$(1))/global_route.stamp: flow/global_route.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
-        constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/cts.odb FORCE
+        constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/cts.odb $$(REPAIR_WRAPPER_$(1)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $$(L_$(1))/global_route.odb: $$(L_$(1))/global_route.stamp
-	$$(call run,$(1),global_route,$(OPENROAD_RUN) flow/global_route.tcl)
+	$$(call run,$(1),global_route,STAGE_SCRIPT=flow/global_route.tcl $(OPENROAD_RUN) $$(or $$(REPAIR_WRAPPER_$(1)),flow/global_route.tcl))
 
 $$(L_$(1))/route.stamp: flow/route.tcl $(COMMON_TCL) flow/settings/$(1).tcl $$(L_$(1))/global_route.odb FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
@@ -48,10 +51,10 @@ $$(L_$(1))/route.spef: $$(L_$(1))/extract.stamp
 	$$(call run,$(1),extract,$(OPENROAD_RUN) flow/extract.tcl)
 
 $$(L_$(1))/eco.stamp: flow/eco.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
-        constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/route.odb $$(L_$(1))/route.spef FORCE
+        constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/route.odb $$(L_$(1))/route.spef $$(REPAIR_WRAPPER_$(1)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
-	$$(call run,$(1),eco,$(OPENROAD_ROUTE) flow/eco.tcl)
+	$$(call run,$(1),eco,STAGE_SCRIPT=flow/eco.tcl $(OPENROAD_ROUTE) $$(or $$(REPAIR_WRAPPER_$(1)),flow/eco.tcl))
 
 $$(L_$(1))/finish.stamp: flow/finish.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
         constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/eco.odb FORCE
