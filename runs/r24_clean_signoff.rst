@@ -81,3 +81,117 @@ lies over a partition straight west or east, along the crossing wire, to
 the first site beyond the halo, before each legalization. In the second
 invocation it moved ``wire1662`` and ``load_slew1663`` to the channel, and
 the stage passed.
+
+.. code-block:: text
+
+   floorplan.log       partition M4 pins: 2452, 0 within 0.048 um of a top rail
+   cts_balance.txt     clk_axi  28 buffers: clk_axi registers lead clk's by 8.3 ps at SS, 3.2 ps at FF
+   global_route.log    cells moved off the partitions before legalization: 2 wire1662 load_slew1663
+   route.log           Completing 100% with 0 violations.             (1,157 s, 8 threads)
+   eco.log             eco: 7 cells new, moved or resized; 14 nets routed again   (1,254 s)
+   eco_markers.txt     detailed router markers after the ECO: 0
+   final_slack.txt     ss setup WNS 6.6 ps    ff hold WNS -31.6 ps (flow-only scan_out bound)
+
+The flow's hold figure is set by the flow-only bound on ``scan_out``
+(100 ps past ``clk_axi``'s falling edge, ``constraints/tracking_engine.func.sdc``),
+which sign-off does not read. Hold repair added one ``HB4xp67`` on each
+``scan_out`` path at global route and then stopped on them (RSZ-0064) in
+that stage and in the ECO; why it takes no second delay cell was not found.
+
+``signoff run signoff/tracking_engine.toml --record`` gave:
+
+.. code-block:: text
+
+   clocks   port_skew/func/SS/clk_axi 0.051523 ns (at most 0.125); slew/func/TT 27.977 ps (at most 60)
+   ir       drop/VDD 1.2123 % (at most 2.5); drop/VSS 0.86071 % (at most 2.5)
+   levels   tracking_partition build/signoff/tracking_partition/report.json says PASS
+   figures: synth_cells=6677 die_area_um2=1.0991e+05 core_area_um2=1.0814e+05 cell_area_um2=1145.9
+            wire_length_um=90936 power_mw=117.09 setup_slack_ns=0.024865 hold_slack_ns=0.008997
+   SIGNOFF PASS tracking_engine: 30 passed; not applicable: frozen, antenna, faults, record
+
+Sign-off's mean clock arrival of ``clk_axi`` against ``clk`` at FF is
+326.1 ps against 323.9 ps (r23: about 39 ps apart).
+
+Own checks
+----------
+
+``make signoff`` ended with these verdicts (``build/signoff_verdicts.txt``);
+the first invocation's verdicts for the partition's steps were the same:
+
+.. code-block:: text
+
+   PASS final-partition          PASS scan-shift-top
+   PASS views-final-partition    PASS scan-shift-fault
+   PASS final-top                FAIL flat-timing
+   PASS bumps-top                PASS flat-timing-fault
+   PASS handoff                  PASS layout-targets-partition
+   PASS reset-four-state         PASS layout-targets-top
+   PASS scan-chains              PASS layout-targets-fault
+   PASS scan-chains-fault        FAIL bus-plan
+   PASS scan-shift-partition     PASS bus-plan-fault
+   PASS signoff-partition        PASS signoff-top
+
+Layout targets: utilization 53.5% of the 23,663 um2 core, SLVT 4.3% of the
+partition's cells, 2.9% of the top's and 4.3% over the die, channels
+8.046 um, every partition pin on its side.
+
+Flat timing (``build/flat/summary.txt``):
+
+.. code-block:: text
+
+   Mode        Corner  Setup WNS   Setup TNS   Viol   Hold WNS    Hold TNS   Viol  Result
+   func        ss           13.3         0.0      0       22.9         0.0      0  pass
+   func        ff          241.3         0.0      0        5.4         0.0      0  pass
+   scan_shift  ss         3942.0         0.0      0       29.6         0.0      0  pass
+   scan_shift  ff         4301.2         0.0      0       -0.9        -1.0      2  fail
+
+   Registers (func ff)  Count     Mean      Min      Max   Clock pin
+   top                   1340    346.5    326.1    363.0
+   u_partition_0         9606    391.4    351.3    437.4     164.5
+   u_partition_1         9606    346.1    306.2    391.7     117.4
+   u_partition_2         9606    345.1    305.3    390.8     116.7
+   u_partition_3         9606    392.8    352.7    438.8     166.0
+   all                  39764    368.1    305.3    438.8
+
+The two misses are ``scan_out[5]`` (-0.9 ps) and ``scan_out[7]`` (-0.1 ps),
+launched by ``clk_axi`` lockup latches at 308.8 ps at FF, 17 ps before
+``clk_axi``'s mean, and timed against a reference pin at 346.0 ps, which
+flat timing chooses near the mean over every register of both levels. The
+outer partitions' registers, clocked 45 ps after the inner ones' at FF,
+pull that mean up. r23 missed by 2.7 ps on six such paths, r21 by 39.5 ps.
+The next fix, not run, is one delay cell on each ``scan_out`` net in the
+top's ECO stage (``insert_buffer -load_pins``), where hold repair stops.
+
+Bus plan: every station, pin and crossing item passes at both levels but
+``crossings/layers``:
+
+.. code-block:: text
+
+   FAIL crossings/layers: 508 routed crossings, 5 with steps on M2 M3 (longest 1.74 um of 1.0 allowed),
+        1 outside the plan (crossings per layer: M2 1, M3 5, M4 508, M5 3, M6 1): u_partition_2/o_meas_data[23] on M6
+
+r23 had 170 crossings on M2 or M3 and 32 over the limit. Why the router
+takes ``o_meas_data[23]`` up to M6 was not traced.
+
+=========================== ============== ==============
+Figure                      r22 / r23      r24
+=========================== ============== ==============
+partition setup, hold       +9.1, +6.0 ps  +9.5, +5.4 ps
+top setup, hold             +29.5, +10.0   +24.9, +9.0 ps
+partition placed cells      75,383         75,399
+partition utilization       53.5%          53.5%
+partition clock slew (TT)   39.3 ps        35.9 ps
+IR drop partition / top     0.37 / 1.21%   0.39 / 1.21%
+flat scan_shift FF hold     -2.7 ps (6)    -0.9 ps (2)
+crossings off the plan      32             1
+power (top, TT)             116.8 mW       117.1 mW
+=========================== ============== ==============
+
+Runtimes (``reports/runtime.txt``): partition synthesis 150 s, global
+placement 567 s, clock tree 507 s, global route 1,050 s, detailed route
+6,954 s, ECO 6,424 s (a full detailed route at 8 threads), top global route 124 s, route
+1,157 s, ECO 1,254 s; partition sign-off about 38 minutes at 6 cores beside
+the top's build, top sign-off about 30 minutes at 10 cores beside the own
+checks.
+
+The hand-off views were collected by ``make handoff`` in this run.
