@@ -24,31 +24,33 @@ inside the block would miss hold at the chip if ``clk_axi`` arrived 25 ps
 after ``clk``.
 
 Inside the block the top's tree is balanced to the partitions' trees at SS
-and at FF. Flat timing (``make flat-timing``) reports the insertion delay of
-``clk`` from the port to every register of both levels. For r23 with r22 as
-its partition:
+and at FF, and ``clk_axi``'s registers to ``clk``'s at both corners.
+Flat timing (``make flat-timing``) reports the insertion delay of ``clk``
+from the port to every register of both levels. For r24:
 
 ============== ================= ================= ==========
 Registers      SS mean, ps       FF mean, ps       Clock pin
                                                    SS / FF, ps
 ============== ================= ================= ==========
-top            570 (549 to 586)  344 (323 to 360)
-u_partition_0  610 (570 to 674)  389 (355 to 433)  238 / 164
-u_partition_1  580 (540 to 644)  340 (306 to 383)  203 / 113
-u_partition_2  578 (538 to 643)  339 (305 to 382)  202 / 112
-u_partition_3  604 (564 to 668)  383 (349 to 426)  233 / 158
-all            592 (538 to 674)  362 (305 to 433)
+top            574 (554 to 590)  347 (326 to 363)
+u_partition_0  612 (563 to 681)  391 (351 to 437)  239 / 165
+u_partition_1  586 (537 to 655)  346 (306 to 392)  208 / 117
+u_partition_2  585 (535 to 654)  345 (305 to 391)  207 / 117
+u_partition_3  615 (566 to 684)  393 (353 to 439)  242 / 166
+all            598 (535 to 684)  368 (305 to 439)
 ============== ================= ================= ==========
 
 The ranges are the earliest and latest register, and a partition's clock
 pin is read at its first load inside. The outer partitions' clock pins are
-reached about 30 ps later than the inner ones' at SS and 45 ps at FF,
+reached about 33 ps later than the inner ones' at SS and 48 ps at FF,
 although the clock tree stage trimmed the four branches equal on the
 placement's estimate: the routed branch that crosses an inner partition is
 about twice its straight length. The chip sees only the ports, so this skew
-is the block's own, and flat timing covers it (func setup +12.8 ps at SS,
-hold +6.0 ps at FF). ``clk_axi``'s registers are balanced to ``clk``'s at SS
-only; at FF they lead by about 39 ps, which the block's constraints carry.
+is the block's own, and flat timing covers it in func (setup +13.3 ps at
+SS, hold +5.4 ps at FF); in scan shift it misses hold at FF by 0.9 ps on two
+``scan_out`` paths (below). Sign-off's mean arrival of ``clk_axi`` at its
+registers is 326.1 ps at FF against 323.9 ps for ``clk`` (544.2 and
+534.5 ps at SS).
 
 In scan shift both clocks run at 100 MHz.
 
@@ -103,10 +105,11 @@ over every M9 strap of its rail. The feed points that sign-off uses are
 generated from the grid into ``signoff/tracking_engine.bumps.toml``.
 
 The static IR drop budget is 3% per rail, shared as 0.5% inside a partition
-and 2.5% in the top, with 2.5 mW taken for each of the 12 memories. r22
-measured 0.37% in the partition, and r23 measured 1.21% (VDD) and 0.86%
-(VSS) in the top. The drops add, so the chip may add at most
-3% - 1.21% - 0.37% = 1.42% on VDD and 1.77% on VSS up to the bumps. The memories' Liberty has a typical
+and 2.5% in the top, with 2.5 mW taken for each of the 12 memories. r24
+measured 0.39% in the partition and 1.21% (VDD) and 0.86% (VSS) in the
+top. The drops add, so the chip may add at most
+3% - 1.21% - 0.39% = 1.40% on VDD and 3% - 0.86% - 0.39% = 1.75% on VSS
+up to the bumps. The memories' Liberty has a typical
 view only, so these figures are estimates.
 
 Pins and floorplan
@@ -149,8 +152,12 @@ every port in scan shift            either    5 ns in and out
 
 Budgets count from the mean clock arrival at the block's registers. The
 block's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
-4 fF on each output. Sign-off of r23 with r22 met every budget with 29 ps
-of setup and 10 ps of hold slack or more, at all three corners. The partition's own
+4 fF on each output. Sign-off of r24 met every budget with 24.9 ps of
+setup and 9.0 ps of hold slack or more, at all three corners. Flat timing
+of r24, whose reference for the ports is the mean over every register of
+both levels, misses hold on ``scan_out[5]`` (-0.9 ps) and ``scan_out[7]``
+(-0.1 ps) in scan shift at FF; a chip that times ``scan_out`` against the
+block's own registers sees the sign-off figure. The partition's own
 budgets, which compose across its four placements, are in the plan and in
 the hand-off's budget table.
 
@@ -158,10 +165,11 @@ Views
 -----
 
 ``make handoff`` collects the views of the signed-off run in
-``build/handoff/``, one folder a level. Nothing there is committed, and no
-view is compared with a committed copy, because none is committed. It last
-ran on r16 and r17; the views of the signed-off r22 and r23 have not been
-collected yet.
+``build/handoff/``, one folder a level. Nothing there is committed. The
+bump feed points are the one generated file that is committed
+(``signoff/tracking_engine.bumps.toml``), and sign-off's ``rebuilt`` check
+compares it with the copy that ``make bumps-top`` builds. The views below
+were last collected by r24's ``make signoff`` (commit ``645f506``).
 
 =============================== ===================================== =================
 View                            File                                  Made by
