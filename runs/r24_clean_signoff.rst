@@ -170,8 +170,14 @@ Bus plan: every station, pin and crossing item passes at both levels but
    FAIL crossings/layers: 508 routed crossings, 5 with steps on M2 M3 (longest 1.74 um of 1.0 allowed),
         1 outside the plan (crossings per layer: M2 1, M3 5, M4 508, M5 3, M6 1): u_partition_2/o_meas_data[23] on M6
 
-r23 had 170 crossings on M2 or M3 and 32 over the limit. Why the router
-takes ``o_meas_data[23]`` up to M6 was not traced.
+r23 had 170 crossings on M2 or M3 and 32 over the limit. The one left,
+``o_meas_data[23]``, has its pins at y = 60.108 um, 0.10 um below a VDD
+rail of the top. Its wire leaves the M4 track at x = 493.1 um, runs 1.7 um
+on M2, and crosses from x = 494.8 to 498.7 um on M6, round the M2-to-M5
+via stack of the channel's VDD strap at x = 496.7 um, whose M4 landing
+(y = 60.19 to 60.23 um) lies 0.06 um from the track. In r23 none of the
+crossings at that distance from a rail stepped, so the landing alone does
+not explain it; the router's choice here was not traced further.
 
 =========================== ============== ==============
 Figure                      r22 / r23      r24

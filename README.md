@@ -87,8 +87,8 @@ Open, each with its row in [signoff/pending](signoff/pending): flat timing's
 scan-shift hold at FF (-0.9 ps on 2 `scan_out` paths; r21 -39.5 ps, r23
 -2.7 ps), where the next fix, a delay cell on each `scan_out` net in the
 top's ECO stage, was not run; and the bus plan's crossing
-`u_partition_2/o_meas_data[23]`, which the router takes up to M6, not yet
-traced. Release 1.0 has not been made: it needs both own checks to pass on
+`u_partition_2/o_meas_data[23]`, which the router takes round a channel
+supply via stack on M2 and M6, although its pin keeps clear of the rails. Release 1.0 has not been made: it needs both own checks to pass on
 a clean `make signoff` and `signoff run --release` at both levels
 ([doc/release_notes.rst](doc/release_notes.rst)). The planned partition
 size is exceeded by 2.5 times (within sign-off's size check).
