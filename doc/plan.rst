@@ -344,8 +344,14 @@ partitions' registers and the top's are clocked together at both corners.
 The partitions' latency falls to 0.62 of itself from SS to FF, an LVT
 buffer's delay to 0.58, so each balance step takes an SLVT ``BUFx12f``
 (0.64) or an RVT ``BUFx4f`` (0.54), whichever the remaining gap at the two
-corners needs (r20: within 0.5 ps at both). ``clk_axi`` is then delayed to
-``clk``. These figures rest on the placement's wire estimate. In the routed
+corners needs (r20: within 0.5 ps at both). ``clk_axi`` is then delayed at
+its port to ``clk``'s registers at both corners with the same two buffers,
+the smaller taking over where the larger would overshoot (r24: 8.3 ps at
+SS and 3.2 ps at FF on the placement's estimate; sign-off's means 2.2 ps
+apart at FF, against about 39 ps in r23, whose balance used SS alone).
+Repair buffers that land over a partition, where the partition and its
+halo leave no row, are moved to its nearer side before each legalization
+of the top. These figures rest on the placement's wire estimate. In the routed
 r17 the branch to each outer partition ran twice its straight length and
 reached the pin 33 to 58 ps later than the inner ones at SS, which flat
 timing reports (``make flat-timing``).
