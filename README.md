@@ -21,10 +21,12 @@ in [doc/integration.rst](doc/integration.rst). Runs and their records are in
 
 ## Status
 
-Both levels are **signed off** by one `make signoff` in a clean checkout
-with an empty build folder (run r24, [record](runs/r24_clean_signoff.rst)):
-the partition gave SIGNOFF PASS (28 checks) and the top, with the partition
-inside, SIGNOFF PASS (30 checks, levels among them), both with
+Both levels are **signed off** by `make signoff` in a clean checkout with
+an empty build folder (run r24, [record](runs/r24_clean_signoff.rst)), in
+two invocations: the first stopped in the top's global route, a top-only
+fix was committed, and the second went on from that stage in the same
+folder. The partition gave SIGNOFF PASS (28 checks) and the top, with the
+partition inside, SIGNOFF PASS (30 checks, levels among them), both with
 `signoff run --record` into [runs/signoff.csv](runs/signoff.csv). Among the
 checks are slack and hold at every corner in both modes, electrical limits,
 clocks, DRC, LVS, static IR drop, power, equivalence, gate-level simulation,
@@ -80,8 +82,8 @@ partition's edge pins clear of the top's rails, bump feed points for IR
 drop and an ECO stage on the routed database; scan insertion at both levels
 with a chain check and a shift simulation (each seen to fail on a broken
 copy); the layout targets (utilization 53.5%); the hand-off views
-(`make handoff`, in r24); sign-off of both levels from one clean
-`make signoff` (r24).
+(`make handoff`, in r24); sign-off of both levels from a clean
+`make signoff` (r24, two invocations).
 
 Open, each with its row in [signoff/pending](signoff/pending): flat timing's
 scan-shift hold at FF (-0.9 ps on 2 `scan_out` paths; r21 -39.5 ps, r23
