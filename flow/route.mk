@@ -24,6 +24,9 @@ CTS_EXTRA_top := flow/clock_branches_top.tcl
 # The top's repair stages run behind a script that keeps new cells off the
 # partitions at each legalization, and then sources the stage's own script
 REPAIR_WRAPPER_top := flow/legalize_top.tcl
+# Its ECO stage also delays each scan output to cover flat timing's later
+# reference (flow/eco_top.tcl, which sources the wrapper above)
+ECO_WRAPPER_top := flow/eco_top.tcl
 
 #   $(call route_rules,LEVEL)
 define route_rules
@@ -51,10 +54,11 @@ $$(L_$(1))/route.spef: $$(L_$(1))/extract.stamp
 	$$(call run,$(1),extract,$(OPENROAD_RUN) flow/extract.tcl)
 
 $$(L_$(1))/eco.stamp: flow/eco.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
-        constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/route.odb $$(L_$(1))/route.spef $$(REPAIR_WRAPPER_$(1)) FORCE
+        constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/route.odb $$(L_$(1))/route.spef $$(REPAIR_WRAPPER_$(1)) \
+        $$(ECO_WRAPPER_$(1)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
-	$$(call run,$(1),eco,STAGE_SCRIPT=flow/eco.tcl $(OPENROAD_ROUTE) $$(or $$(REPAIR_WRAPPER_$(1)),flow/eco.tcl))
+	$$(call run,$(1),eco,STAGE_SCRIPT=flow/eco.tcl $(OPENROAD_ROUTE) $$(or $$(ECO_WRAPPER_$(1)),$$(REPAIR_WRAPPER_$(1)),flow/eco.tcl))
 
 $$(L_$(1))/finish.stamp: flow/finish.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
         constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/eco.odb FORCE
