@@ -9,8 +9,11 @@
 # flow's hold bound there with its hold cells without breaking setup
 # (RSZ-0064). So each scan output gets the delay cell that best meets the
 # flow's bound while keeping the SS setup floor below.
+#
+# The floor is measured before the new cell's nets are routed, which then
+# cost up to 18 ps of setup (r25: 25.3 ps here, 7.0 ps after routing).
 
-set scan_out_setup_floor 20.0
+set scan_out_setup_floor 30.0
 set scan_out_delay_cells {
     BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
     HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
