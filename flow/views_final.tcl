@@ -11,6 +11,11 @@ if {$corner eq "lef"} {
 
     # Every layer the partition uses is blocked whole, then M6 is redrawn so
     # that only its own tracks are blocked and the reserved ones stay open.
+    # Each blocked track is a rectangle of minimum width of its own. Two
+    # tracks under one rectangle make it wide metal, which must keep 0.072 um
+    # from any wire, so the reserved track between could not be used (r24:
+    # no top wire crossed a partition on M6, and the outer partitions' clock
+    # branches went round the inner ones through the core's bottom strip).
     set draft $view_dir/$design_name.draft.lef
     write_abstract_lef -bloat_occupied_layers $draft
 
@@ -20,11 +25,12 @@ if {$corner eq "lef"} {
     set half_width [expr {[microns [[[[ord::get_db] getTech] findLayer $reserved_layer] getWidth]] / 2}]
     set stripes {}
     for {set track 0} {$reserved_offset + $track * $reserved_pitch < $height} {incr track $reserved_track_step} {
-        set y [expr {$reserved_offset + $track * $reserved_pitch}]
-        set bottom [expr {$y + $reserved_pitch - $half_width}]
-        set top [expr {min($y + ($reserved_track_step - 1) * $reserved_pitch + $half_width, $height)}]
-        if {$bottom < $top} {
-            lappend stripes [format "     RECT  0 %.3f %.3f %.3f ;" $bottom $width $top]
+        for {set step 1} {$step < $reserved_track_step} {incr step} {
+            set y [expr {$reserved_offset + ($track + $step) * $reserved_pitch}]
+            if {$y + $half_width <= $height} {
+                lappend stripes [format "     RECT  0 %.3f %.3f %.3f ;" \
+                    [expr {$y - $half_width}] $width [expr {$y + $half_width}]]
+            }
         }
     }
 
