@@ -1,5 +1,6 @@
 # Top's ECO stage (flow/route.mk): flow/eco.tcl behind flow/legalize_top.tcl,
-# with one delay cell ahead of each scan output buffer before legalization.
+# with one delay cell ahead of each scan output buffer before legalization,
+# and the clock branch guides of flow/clock_crossings_top.tcl.
 #
 # Each top chain ends on a clk_axi lockup latch, whose output meets the
 # scan_out budget on clk's falling edge. Setup (func, SS) and hold (shift, FF)
@@ -128,4 +129,5 @@ if {![llength [info commands ::eco_detailed_placement]]} {
     }
 }
 
+source [file join [file dirname [info script]] clock_crossings_top.tcl]
 source [file join [file dirname [info script]] legalize_top.tcl]

@@ -27,6 +27,10 @@ REPAIR_WRAPPER_top := flow/legalize_top.tcl
 # Its ECO stage also delays each scan output to cover flat timing's later
 # reference (flow/eco_top.tcl, which sources the wrapper above)
 ECO_WRAPPER_top := flow/eco_top.tcl
+# Its detailed routing runs behind a script that guides the outer
+# partitions' clock branches over the inner ones (flow/route_top.tcl)
+ROUTE_WRAPPER_top := flow/route_top.tcl
+CLOCK_GUIDES_top := flow/clock_crossings_top.tcl
 
 #   $(call route_rules,LEVEL)
 define route_rules
@@ -42,10 +46,11 @@ $$(L_$(1))/global_route.stamp: flow/global_route.tcl $(COMMON_TCL) flow/settings
 $$(L_$(1))/global_route.odb: $$(L_$(1))/global_route.stamp
 	$$(call run,$(1),global_route,STAGE_SCRIPT=flow/global_route.tcl $(OPENROAD_RUN) $$(or $$(REPAIR_WRAPPER_$(1)),flow/global_route.tcl))
 
-$$(L_$(1))/route.stamp: flow/route.tcl $(COMMON_TCL) flow/settings/$(1).tcl $$(L_$(1))/global_route.odb FORCE
+$$(L_$(1))/route.stamp: flow/route.tcl $(COMMON_TCL) flow/settings/$(1).tcl $$(L_$(1))/global_route.odb \
+        $$(ROUTE_WRAPPER_$(1)) $$(CLOCK_GUIDES_$(1)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $$(L_$(1))/route.odb: $$(L_$(1))/route.stamp
-	$$(call run,$(1),route,$(OPENROAD_ROUTE) flow/route.tcl)
+	$$(call run,$(1),route,$(OPENROAD_ROUTE) $$(or $$(ROUTE_WRAPPER_$(1)),flow/route.tcl))
 
 # Parasitics of the routed database, then the ECO on them (flow/eco.tcl)
 $$(L_$(1))/extract.stamp: flow/extract.tcl $(COMMON_TCL) flow/settings/$(1).tcl $$(L_$(1))/route.odb FORCE
@@ -55,7 +60,7 @@ $$(L_$(1))/route.spef: $$(L_$(1))/extract.stamp
 
 $$(L_$(1))/eco.stamp: flow/eco.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
         constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/route.odb $$(L_$(1))/route.spef $$(REPAIR_WRAPPER_$(1)) \
-        $$(ECO_WRAPPER_$(1)) FORCE
+        $$(ECO_WRAPPER_$(1)) $$(CLOCK_GUIDES_$(1)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
 	$$(call run,$(1),eco,STAGE_SCRIPT=flow/eco.tcl $(OPENROAD_ROUTE) $$(or $$(ECO_WRAPPER_$(1)),$$(REPAIR_WRAPPER_$(1)),flow/eco.tcl))
