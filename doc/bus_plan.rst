@@ -152,8 +152,11 @@ Layers
 All bus pins are on M4. Between the partitions the top routes the crossings
 in the 8 um channel on M4 and M5. From the inner partitions to the spine it
 routes on M4 to M7, and every third M6 track over the partitions is kept for
-the top, which carries the clock, scan and strap nets of the outer
-partitions over the inner ones there.
+the top. The outer partitions' scan and static nets pass through the inner
+partitions' feedthrough ports, so the only top nets over a partition are
+the two clock branches to the outer partitions. The global router never
+uses M6 over a partition, so the top's route stage gives those two their
+own guides onto a reserved track (``flow/clock_crossings_top.tcl``).
 
 The channel's cell rows are fed by via stacks from their M2 rails up to the
 M5 straps, two pairs of straps in each channel, and each stack takes M4 at
@@ -172,7 +175,10 @@ that. A crossing may still meet a stack's landing where the router takes
 another track, so it may hold at most 1 um of M2 and M3 wire in all, and no
 crossing runs in the channel below M4. In r17, 119 of the 508 crossings
 stepped (0.19 to 0.92 um), and 46 in the channel between ``u_partition_2``
-and ``u_partition_3`` ran about 3 um on M2, which the check fails.
+and ``u_partition_3`` ran about 3 um on M2, which the check fails. r24 left
+one crossing off the plan (``o_meas_data[23]``, round a stack on M2 and
+M6, with its pin 0.10 um from a rail); in r27, whose top was placed and
+routed again, it runs straight on M4.
 
 ================================ ====== ==============
 Wiring                           Layers Most wire (um)

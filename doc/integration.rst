@@ -133,8 +133,10 @@ of the spine. The block routes signals on M1 to M7 and uses M8 and M9 for
 its supply. Chip routes may cross the block only on M8 and M9 where the
 supply leaves room. Inside, the partitions route on M1 to M6 and leave every
 third M6 track over them to the top. The top uses half of those tracks for
-its minimum-width M6 supply straps and the rest for the clock, scan and
-strap nets that reach the outer partitions over the inner ones.
+its minimum-width M6 supply straps, and one other for each of the two
+clock branches that reach the outer partitions over the inner ones. The
+partition's abstract blocks each of its own M6 tracks with a
+minimum-width rectangle, so the reserved tracks between stay usable.
 
 Port timing
 -----------

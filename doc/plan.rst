@@ -351,10 +351,20 @@ SS and 3.2 ps at FF on the placement's estimate; sign-off's means 2.2 ps
 apart at FF, against about 39 ps in r23, whose balance used SS alone).
 Repair buffers that land over a partition, where the partition and its
 halo leave no row, are moved to its nearer side before each legalization
-of the top. These figures rest on the placement's wire estimate. In the routed
-r17 the branch to each outer partition ran twice its straight length and
-reached the pin 33 to 58 ps later than the inner ones at SS, which flat
-timing reports (``make flat-timing``).
+of the top. These figures rest on the placement's wire estimate.
+
+The global router never takes M6 over a partition, because it widens a
+block's obstructions by the layer's largest spacing (0.072 um), which
+closes the reserved tracks. Left to it, each outer branch ran down the
+spine and along the core's bottom strip, twice its straight length, and
+reached its pin 31 ps (SS) and 48 ps (FF) after the inner ones (r24). The
+top's route and ECO stages therefore give the two outer branches routing
+guides of their own, straight across the inner partition on M6, and the
+detailed router puts them on a reserved track (r27: 156 um, 2.1 kOhm). The
+routed branch is then faster than the M5 wire that the estimate assumes,
+and the outer pins lead the inner ones by 29 ps at SS and 7 ps at FF (flat
+timing, ``make flat-timing``). Pricing the crossing as M6 in the balance
+loop would close the SS gap.
 
 Floorplan
 ---------

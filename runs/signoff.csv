@@ -2,20 +2,20 @@ name,figure,value
 tracking_engine,bench_correction_latency,12
 tracking_engine,bench_ms_cycles,512
 tracking_engine,bench_sample_latency,5
-tracking_engine,cell_area_um2,1145.87
+tracking_engine,cell_area_um2,1146.67
 tracking_engine,core_area_um2,108142
 tracking_engine,die_area_um2,109913
 tracking_engine,excepted_endpoints,142
 tracking_engine,exceptions,11
-tracking_engine,hold_slack_ns,0.008997
+tracking_engine,hold_slack_ns,0.009369
 tracking_engine,max_delays_ns,13.75
 tracking_engine,multicycles,3
 tracking_engine,period_ns,1.25
-tracking_engine,power_mw,117.089
-tracking_engine,setup_slack_ns,0.024865
+tracking_engine,power_mw,117.074
+tracking_engine,setup_slack_ns,0.017968
 tracking_engine,synth_cells,6677
 tracking_engine,timed_endpoints,7530
-tracking_engine,wire_length_um,90935.8
+tracking_engine,wire_length_um,90618.4
 tracking_partition,bench_correction_latency,12
 tracking_partition,bench_ms_cycles,512
 tracking_partition,bench_sample_latency,5
