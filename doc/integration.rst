@@ -26,31 +26,30 @@ after ``clk``.
 Inside the block the top's tree is balanced to the partitions' trees at SS
 and at FF, and ``clk_axi``'s registers to ``clk``'s at both corners.
 Flat timing (``make flat-timing``) reports the insertion delay of ``clk``
-from the port to every register of both levels. For r24:
+from the port to every register of both levels. For r27:
 
 ============== ================= ================= ==========
 Registers      SS mean, ps       FF mean, ps       Clock pin
                                                    SS / FF, ps
 ============== ================= ================= ==========
-top            574 (554 to 590)  347 (326 to 363)
-u_partition_0  612 (563 to 681)  391 (351 to 437)  239 / 165
+top            574 (554 to 590)  346 (326 to 363)
+u_partition_0  551 (502 to 620)  337 (297 to 383)  179 / 111
 u_partition_1  586 (537 to 655)  346 (306 to 392)  208 / 117
 u_partition_2  585 (535 to 654)  345 (305 to 391)  207 / 117
-u_partition_3  615 (566 to 684)  393 (353 to 439)  242 / 166
-all            598 (535 to 684)  368 (305 to 439)
+u_partition_3  550 (501 to 619)  337 (297 to 382)  178 / 110
+all            568 (501 to 655)  341 (297 to 392)
 ============== ================= ================= ==========
 
 The ranges are the earliest and latest register, and a partition's clock
 pin is read at its first load inside. The outer partitions' clock pins are
-reached about 33 ps later than the inner ones' at SS and 48 ps at FF,
-although the clock tree stage trimmed the four branches equal on the
-placement's estimate: the routed branch that crosses an inner partition is
-about twice its straight length. The chip sees only the ports, so this skew
-is the block's own, and flat timing covers it in func (setup +13.3 ps at
-SS, hold +5.4 ps at FF); in scan shift it misses hold at FF by 0.9 ps on two
-``scan_out`` paths (below). Sign-off's mean arrival of ``clk_axi`` at its
-registers is 326.1 ps at FF against 323.9 ps for ``clk`` (544.2 and
-534.5 ps at SS).
+reached 29 ps before the inner ones' at SS and 7 ps before at FF. Their
+branches cross the inner partitions straight on M6, and are faster than the
+clock tree stage's estimate, to which the inner branches were trimmed. The
+chip sees only the ports, so this skew is the block's own, and flat timing
+covers it in both modes (func: setup +7.5 ps at SS, hold +5.4 ps at FF;
+scan shift: hold +9.4 ps at FF). Sign-off's mean arrival of ``clk_axi`` at
+its registers is 326.1 ps at FF against 323.6 ps for ``clk`` (544.3 and
+534.0 ps at SS).
 
 In scan shift both clocks run at 100 MHz.
 
@@ -86,7 +85,8 @@ shift clock         100 MHz on ``clk`` and ``clk_axi``
 =================== ========================================================
 
 Each ``scan_out`` leaves a lockup latch, so it changes after the falling edge
-of ``clk``. Flops invert along a chain (the kit's scan flop has only an
+of ``clk``, and passes one delay cell ahead of its output buffer, which the
+top's ECO stage sizes for hold at FF within the functional setup budget. Flops invert along a chain (the kit's scan flop has only an
 inverted output), so the pattern that comes out is the pattern shifted in,
 inverted once for each flop. The reset synchronizers' flops are not scanned.
 ``make scan-shift-top`` flushes a pattern through every chain of the final
@@ -105,10 +105,10 @@ over every M9 strap of its rail. The feed points that sign-off uses are
 generated from the grid into ``signoff/tracking_engine.bumps.toml``.
 
 The static IR drop budget is 3% per rail, shared as 0.5% inside a partition
-and 2.5% in the top, with 2.5 mW taken for each of the 12 memories. r24
-measured 0.39% in the partition and 1.21% (VDD) and 0.86% (VSS) in the
-top. The drops add, so the chip may add at most
-3% - 1.21% - 0.39% = 1.40% on VDD and 3% - 0.86% - 0.39% = 1.75% on VSS
+and 2.5% in the top, with 2.5 mW taken for each of the 12 memories. r27
+measured 0.37% (VDD) and 0.39% (VSS) in the partition and 1.21% (VDD) and
+0.86% (VSS) in the top. The drops add, so the chip may add at most
+3% - 1.21% - 0.37% = 1.42% on VDD and 3% - 0.86% - 0.39% = 1.75% on VSS
 up to the bumps. The memories' Liberty has a typical
 view only, so these figures are estimates.
 
@@ -154,12 +154,10 @@ every port in scan shift            either    5 ns in and out
 
 Budgets count from the mean clock arrival at the block's registers. The
 block's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
-4 fF on each output. Sign-off of r24 met every budget with 24.9 ps of
-setup and 9.0 ps of hold slack or more, at all three corners. Flat timing
-of r24, whose reference for the ports is the mean over every register of
-both levels, misses hold on ``scan_out[5]`` (-0.9 ps) and ``scan_out[7]``
-(-0.1 ps) in scan shift at FF; a chip that times ``scan_out`` against the
-block's own registers sees the sign-off figure. The partition's own
+4 fF on each output. Sign-off of r27 met every budget with 18.0 ps of
+setup and 9.4 ps of hold slack or more, at all three corners, and flat
+timing of r27, whose reference for the ports is the mean over every
+register of both levels, met them with 7.5 ps and 5.4 ps. The partition's own
 budgets, which compose across its four placements, are in the plan and in
 the hand-off's budget table.
 
@@ -171,7 +169,7 @@ Views
 bump feed points are the one generated file that is committed
 (``signoff/tracking_engine.bumps.toml``), and sign-off's ``rebuilt`` check
 compares it with the copy that ``make bumps-top`` builds. The views below
-were last collected by r24's ``make signoff`` (commit ``645f506``).
+were last collected by r27's ``make signoff`` (scripts of commit ``b7fdfb5``).
 
 =============================== ===================================== =================
 View                            File                                  Made by

@@ -8,16 +8,16 @@ started from a copy of the previous run's build folder, and ``make signoff``
 reran only what the content stamps found changed. The partition's stages
 are r24's, which began in an empty folder.
 
-========= ========== ================================================== =====================================
-Run       Commit     Change                                             Top stages rerun
-========= ========== ================================================== =====================================
-r25       ``e72c53a`` delay cell ahead of each scan output buffer,      ECO to GDS
-                     largest that keeps 20 ps of SS setup
-r26       ``dc87e97`` one minimum-width M6 obstruction per blocked      partition views; top from floorplan
-                     track in the partition's abstract; setup floor 30  (stopped in the ECO)
-r27       ``b7fdfb5`` routing guides for the outer clock branches        route to GDS (r26's stages before)
-                     straight over the inner partitions
-========= ========== ================================================== =====================================
+===== ============ ================================================== =====================================
+Run   Commit       Change                                             Top stages rerun
+===== ============ ================================================== =====================================
+r25   ``e72c53a``  delay cell ahead of each scan output buffer,       ECO to GDS
+                   largest that keeps 20 ps of SS setup
+r26   ``dc87e97``  one minimum-width M6 obstruction per blocked       partition views; top from floorplan
+                   track in the partition's abstract; setup floor 30  (stopped in the ECO)
+r27   ``b7fdfb5``  routing guides for the outer clock branches        route to GDS (r26's stages before)
+                   straight over the inner partitions
+===== ============ ================================================== =====================================
 
 scan_out
 --------
@@ -104,9 +104,21 @@ the trims, and so the SS figures, in line; that was not done here.
 Own checks
 ----------
 
+r25's ``make signoff`` passed every step but ``bus-plan``. r27's passed
+every step (``build/signoff_verdicts.txt``):
+
 .. code-block:: text
 
-   (r27 verdicts)
+   PASS final-partition          PASS scan-shift-top
+   PASS views-final-partition    PASS scan-shift-fault
+   PASS final-top                PASS flat-timing
+   PASS bumps-top                PASS flat-timing-fault
+   PASS handoff                  PASS layout-targets-partition
+   PASS reset-four-state         PASS layout-targets-top
+   PASS scan-chains              PASS layout-targets-fault
+   PASS scan-chains-fault        PASS bus-plan
+   PASS scan-shift-partition     PASS bus-plan-fault
+   PASS signoff-partition        PASS signoff-top
 
 Flat timing:
 
@@ -125,25 +137,57 @@ is ``scan_out[3]`` at +7.5 ps: the outer partitions' earlier registers at
 SS move flat timing's reference earlier, which takes from the setup that
 the delay cells left.
 
+Flat timing's comparison with each level alone lists the top's sign-off
+as absent, because that sign-off run empties its folder while it runs
+beside the own checks; the two sets of figures are in the table below.
+
 Bus plan: r25's routed top kept r24's detour of ``o_meas_data[23]``, as
 its ECO rerouted on the same guides. In r27, whose top was placed and
 routed again, that crossing runs straight on M4 from pin to pin, in the
-route and ECO stages both.
+route and ECO stages both:
+
+.. code-block:: text
+
+   PASS crossings/layers: 508 routed crossings, 2 with steps on M2 M3 (longest 0.72 um of 1.0 allowed),
+        0 outside the plan (crossings per layer: M3 2, M4 508, M5 2)
+
+Why the router took the detour in r24 and r25 and not in r27 was not
+traced; the pin, the track and the supply stacks beside it are the same.
 
 Sign-off
 --------
 
-(r27)
+``signoff run --record`` on r27's databases:
 
-=============================== ============== ============== ==============
-Figure                          r24            r25            r27
-=============================== ============== ============== ==============
-top setup, hold (sign-off)      +24.9, +9.0 ps +6.6, +9.4 ps
-flat scan_shift FF hold         -0.9 ps        +9.4 ps        +9.4 ps
-flat func SS setup              +13.3 ps       +13.3 ps       +7.5 ps
-crossings off the plan          1              1
-=============================== ============== ============== ==============
+.. code-block:: text
+
+   SIGNOFF PASS tracking_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   clocks   port_skew/func/FF/clk_axi 0.0056113 ns (at most 0.125), scan_lockup_0_1/CLK at 0.3317, mean 0.3261
+            port_skew/func/FF/clk 0.018243 ns (at most 0.0625), replay_start_time[28]_reg/CLK at 0.3054, mean 0.3236
+            slew/func/TT 27.944 ps (at most 60)
+   ir       drop/VDD 1.2123 % (at most 2.5); drop/VSS 0.86057 % (at most 2.5)
+   figures: synth_cells=6677 cell_area_um2=1146.7 wire_length_um=90618 power_mw=117.07
+            setup_slack_ns=0.017968 hold_slack_ns=0.009369
+   SIGNOFF PASS tracking_engine: 30 passed; not applicable: frozen, antenna, faults, record
+
+=============================== ================ ================ ================
+Figure                          r24              r25              r27
+=============================== ================ ================ ================
+top setup, hold (sign-off)      +24.9, +9.0 ps   +6.6, +9.4 ps    +18.0, +9.4 ps
+top setup path                  drift_carrier    ``scan_out[3]``  ``scan_out[3]``
+top placed cells                7,654            7,663            7,663
+flat scan_shift FF hold         -0.9 ps          +9.4 ps          +9.4 ps
+flat func SS setup              +13.3 ps         +13.3 ps         +7.5 ps
+crossings off the plan          1                1                0
+IR drop top VDD / VSS           1.21 / 0.86%     1.21 / 0.86%     1.21 / 0.86%
+power (top, TT)                 117.1 mW         117.1 mW         117.1 mW
+=============================== ================ ================ ================
 
 r26 was stopped in its ECO stage once r27 had shown the guides at work;
-its routed top had the same branches as r24. Both partition sign-off runs
-of r25 and r27 read r24's partition databases.
+its routed top had the same branches as r24. The partition sign-off runs
+of r25 and r27 read r24's partition databases and gave r24's figures.
+r27's top ran its route stage in 2,629 s and its ECO in 1,253 s at 8
+threads, beside r26 and the sign-off runs.
+
+``signoff run --release`` then ran on r27's databases for both levels
+(``build/signoff-release/``).

@@ -36,6 +36,10 @@ r22   partition  ECO: memory clock buffers    sign-off         +9.1      0      
 r23   top        ECO: scan_out, clk_axi       flat timing      +12.8     0         -2.7      0        0     die 654.5 x 167.9, r22 inside
 r24   partition  make signoff, clean checkout sign-off         +9.5      0         +5.4      0        0     10,658 um2 placed, 53.5%
 r24   top        make signoff, clean checkout flat timing      +13.3     0         -0.9      0        0     die 654.5 x 167.9
+r25   top        ECO: scan_out delay cells    flat timing      +13.3     0         +9.4      0        0     die 654.5 x 167.9, r24 inside
+r26   top        abstract: M6 per track       ECO (stopped)    -         -         -         0        -     die 654.5 x 167.9
+r27   partition  sign-off of r24's partition  sign-off         +9.5      0         +5.4      0        0     10,658 um2 placed, 53.5%
+r27   top        guides: outer clock branches flat timing      +7.5      0         +5.4      0        0     die 654.5 x 167.9
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
@@ -55,8 +59,10 @@ IR drop <r13_top_grid_ir.rst>`_, `r14: partition with scan
 <r21_clean_signoff.rst>`_, `r22: partition clock ECO
 <r22_partition_clock_eco.rst>`_, `r23: top scan_out ECO
 <r23_top_scan_out_eco.rst>`_, `r24: make signoff in a clean checkout
-<r24_clean_signoff.rst>`_. Slack is the flow's final report at r11,
+<r24_clean_signoff.rst>`_, `r25 to r27: scan_out margin and the outer clock
+branches <r25_r27_scan_out_clock_branches.rst>`_. Slack is the flow's final report at r11,
 sign-off's at r12, r14 to r17, r21 (partition) and r22, the flow's global
 route report at r18 and r20, the clock tree stage's report at r19, the
-flow's final report at r21 (top), and flat timing at r23 and r24 (top)
-(setup at SS in func, hold at FF in scan_shift).
+flow's final report at r21 (top), flat timing at r23 to r25 (top) (setup
+at SS in func, hold at FF in scan_shift), and flat timing over both modes
+at r27 (top).
