@@ -189,5 +189,17 @@ of r25 and r27 read r24's partition databases and gave r24's figures.
 r27's top ran its route stage in 2,629 s and its ECO in 1,253 s at 8
 threads, beside r26 and the sign-off runs.
 
-``signoff run --release`` then ran on r27's databases for both levels
-(``build/signoff-release/``).
+``signoff run --release`` then ran on r27's databases for both levels,
+from a checkout whose ``signoff/pending`` was empty
+(``build/signoff-release/``):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tracking_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tracking_engine: 31 passed; not applicable: frozen, antenna, faults
+
+A ``make signoff`` of the same scripts in an empty folder (r28) was
+started beside the release runs and had reached the partition's detailed
+routing when this record was written.
