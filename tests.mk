@@ -5,7 +5,8 @@ SIGNOFF_CORES ?= 8
 CI_JOBS ?= 4
 CHECK_OUT := $(BUILD_DIR)/checks
 
-.PHONY: ci ci-groups lock function-partition function-top cases-check floorplan-targets floorplan-targets-fault early-partition early-top
+.PHONY: ci ci-groups lock function-partition function-top cases-check floorplan-targets floorplan-targets-fault \
+    scan-chains-placed early-partition early-top
 
 # The quick checks go first. The other groups share nothing but flow stages, so
 # they run side by side, and the function groups, which need only the sources,
@@ -15,7 +16,7 @@ ci: lock cases-check
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-groups
 
 ci-groups: early-partition function-top function-partition check-partition floorplan-targets \
-    floorplan-targets-fault early-top reset-four-state
+    floorplan-targets-fault scan-chains-placed early-top reset-four-state
 
 lock:
 	$(SIGNOFF) lock
@@ -50,6 +51,9 @@ floorplan-targets-fault: $(BUILD_DIR)/partition/global_place.odb
 	@for item in macro_orientation pin_pairs reserved_tracks; do \
 	    grep -q "FAIL $$item" $(CHECK_OUT)/misplaced_check.log || { echo "no failure of $$item on the broken floorplan"; exit 1; }; done
 	@echo "floorplan target check fails on the broken floorplan, as it must"
+
+scan-chains-placed: $(BUILD_DIR)/partition/global_place.odb
+	$(MAKE) --no-print-directory scan-chains scan-chains-fault SCAN_LEVEL=partition SCAN_STAGE=global_place
 
 # Constraints and taps before routing: the placed partition, the top's netlist
 early-partition: $(BUILD_DIR)/partition/global_place.odb

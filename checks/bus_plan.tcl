@@ -1,43 +1,11 @@
 # Routed database of one level against the tables of doc/bus_plan.rst (LEVEL, DB from the environment)
 
-set failures 0
+source [file join [file dirname [info script]] verdicts.tcl]
+
 set level $::env(LEVEL)
 set plan_file [file join [file dirname [file normalize [info script]]] .. doc bus_plan.rst]
 if {[info exists ::env(PLAN)]} {
     set plan_file $::env(PLAN)
-}
-
-proc pass {item text} {
-    puts "PASS $item: $text"
-}
-
-proc fail {item text} {
-    global failures
-    puts "FAIL $item: $text"
-    incr failures
-}
-
-proc expect {item condition text} {
-    if {[uplevel 1 [list expr $condition]]} {
-        pass $item $text
-    } else {
-        fail $item $text
-    }
-}
-
-proc not_judged {item text} {
-    puts "NOT JUDGED $item: $text"
-}
-
-proc listed {items} {
-    if {[llength $items] == 0} {
-        return ""
-    }
-    set shown [lrange $items 0 5]
-    if {[llength $items] > 6} {
-        lappend shown "[expr {[llength $items] - 6}] more"
-    }
-    return ": [join $shown {, }]"
 }
 
 # Simple reStructuredText table whose header holds the given column title,
@@ -189,8 +157,7 @@ if {$level eq "top"} {
     foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
         if {![dict exists $partitions $name]} {
             fail partitions "$name is missing"
-            puts "bus plan: $failures failed"
-            exit 1
+            finish "bus plan"
         }
     }
     set spine_west [[[dict get $partitions u_partition_1] getBBox] xMax]
@@ -525,8 +492,4 @@ if {$level eq "partition"} {
     }
 }
 
-if {$failures} {
-    puts "bus plan: $failures failed"
-    exit 1
-}
-puts "bus plan: all passed"
+finish "bus plan"

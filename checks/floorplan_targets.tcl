@@ -3,26 +3,10 @@
 #   openroad -no_init -exit checks/floorplan_targets.tcl
 #   with LEVEL (partition or top), DB (the placed .odb) and SETTINGS (flow/settings/LEVEL.tcl)
 
-set failures 0
+source [file join [file dirname [info script]] verdicts.tcl]
+
 set level $::env(LEVEL)
 
-proc pass {item text} {
-    puts "PASS $item: $text"
-}
-
-proc fail {item text} {
-    global failures
-    puts "FAIL $item: $text"
-    incr failures
-}
-
-proc expect {item condition text} {
-    if {[uplevel 1 [list expr $condition]]} {
-        pass $item $text
-    } else {
-        fail $item $text
-    }
-}
 
 # Settings as the flow reads them
 foreach {name value} {LANES 0 BUILD_DIR build FLOW_HOME /opt/orfs/flow} {
@@ -262,12 +246,4 @@ if {$level eq "partition"} {
     expect outline {$aspect >= 3.5 && $aspect <= 4.5} [format "die aspect %.2f (about 4:1)" $aspect]
 }
 
-# Scan chains are stitched after placement once the scan stage exists; until
-# then this target is reported and not judged.
-puts "NOT JUDGED chains: the flow does not stitch scan chains yet"
-
-if {$failures} {
-    puts "floorplan targets: $failures failed"
-    exit 1
-}
-puts "floorplan targets: all passed"
+finish "floorplan targets"

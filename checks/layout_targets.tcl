@@ -1,50 +1,8 @@
 # Layout targets of a routed level that sign-off does not measure (LEVEL, DB from the environment)
 
-set failures 0
+source [file join [file dirname [info script]] verdicts.tcl]
+
 set level $::env(LEVEL)
-
-proc pass {item text} {
-    puts "PASS $item: $text"
-}
-
-proc fail {item text} {
-    global failures
-    puts "FAIL $item: $text"
-    incr failures
-}
-
-proc expect {item condition text} {
-    if {[uplevel 1 [list expr $condition]]} {
-        pass $item $text
-    } else {
-        fail $item $text
-    }
-}
-
-proc not_judged {item text} {
-    puts "NOT JUDGED $item: $text"
-}
-
-proc listed {items} {
-    if {[llength $items] == 0} {
-        return ""
-    }
-    set shown [lrange $items 0 4]
-    if {[llength $items] > 5} {
-        lappend shown "[expr {[llength $items] - 5}] more"
-    }
-    return ": [join $shown {, }]"
-}
-
-proc finish {} {
-    global failures
-    if {$failures} {
-        puts "layout targets: $failures failed"
-        exit 1
-    }
-    puts "layout targets: all passed"
-    exit 0
-}
 
 # Cell counts of one level, as written by COUNTS=
 proc read_counts {path} {
@@ -380,7 +338,7 @@ if {$level eq "partition"} {
         expect reserved_tracks_abstract {[llength $found] == 0 && $open_tracks == 0 && [llength $tracks] > 0} \
             "[file tail $::env(ABSTRACT)]: [llength $tracks] reserved tracks, $open_tracks other tracks left open, [llength $found] reserved tracks blocked[listed $found]"
     }
-    finish
+    finish "layout targets"
 }
 
 # Top: the die over both levels
@@ -419,7 +377,7 @@ expect partition_row {$names eq {u_partition_0 u_partition_1 u_partition_2 u_par
     "west to east: $names, [llength $rows] distinct heights"
 if {[llength $partitions] != 4} {
     fail partition_orientation "needs four partitions"
-    finish
+    finish "layout targets"
 }
 set orientations [lmap inst $partitions {$inst getOrient}]
 expect partition_orientation {$orientations eq {R0 R0 MY MY}} "$orientations (R0 R0 MY MY)"
@@ -490,4 +448,4 @@ foreach inst $partitions {
 expect reserved_tracks_top {[llength $off_track] == 0} \
     "$over $reserved_layer shapes over the partitions, [llength $off_track] off their reserved tracks or wider than the minimum[listed $off_track]"
 
-finish
+finish "layout targets"

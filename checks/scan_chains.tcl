@@ -2,27 +2,11 @@
 #
 #   LEVEL=partition DB=build/partition/place.odb openroad -no_init -exit checks/scan_chains.tcl
 
-set failures 0
+source [file join [file dirname [info script]] verdicts.tcl]
+
 set level $::env(LEVEL)
 array set wanted_chains {partition 4 top 8}
 
-proc pass {item text} {
-    puts "PASS $item: $text"
-}
-
-proc fail {item text} {
-    global failures
-    puts "FAIL $item: $text"
-    incr failures
-}
-
-proc expect {item condition text} {
-    if {[uplevel 1 [list expr $condition]]} {
-        pass $item $text
-    } else {
-        fail $item $text
-    }
-}
 
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -238,8 +222,4 @@ if {$level eq "partition" && [llength $lengths]} {
 expect end_lockups {$ends_ok} "every chain ends on a lockup latch[some $end_problems]"
 expect lockup_clocks {$clocks_ok} "clocks change only behind a lockup latch on the clock before it[some $clock_problems]"
 
-if {$failures} {
-    puts "scan chains: $failures failed"
-    exit 1
-}
-puts "scan chains: all passed"
+finish "scan chains"
