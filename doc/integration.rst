@@ -26,18 +26,18 @@ after ``clk``.
 Inside the block the top's tree is balanced to the partitions' trees at SS
 and at FF, and ``clk_axi``'s registers to ``clk``'s at both corners.
 Flat timing (``make flat-timing``) reports the insertion delay of ``clk``
-from the port to every register of both levels. For r27:
+from the port to every register of both levels. For r28:
 
 ============== ================= ================= ==========
 Registers      SS mean, ps       FF mean, ps       Clock pin
                                                    SS / FF, ps
 ============== ================= ================= ==========
-top            574 (554 to 590)  346 (326 to 363)
-u_partition_0  551 (502 to 620)  337 (297 to 383)  179 / 111
-u_partition_1  586 (537 to 655)  346 (306 to 392)  208 / 117
-u_partition_2  585 (535 to 654)  345 (305 to 391)  207 / 117
-u_partition_3  550 (501 to 619)  337 (297 to 382)  178 / 110
-all            568 (501 to 655)  341 (297 to 392)
+top            577 (555 to 595)  348 (326 to 365)
+u_partition_0  553 (504 to 620)  338 (298 to 389)  181 / 112
+u_partition_1  587 (538 to 656)  347 (307 to 398)  210 / 119
+u_partition_2  586 (537 to 654)  346 (306 to 397)  209 / 118
+u_partition_3  552 (503 to 619)  337 (298 to 389)  180 / 111
+all            570 (503 to 656)  342 (298 to 398)
 ============== ================= ================= ==========
 
 The ranges are the earliest and latest register, and a partition's clock
@@ -46,10 +46,10 @@ reached 29 ps before the inner ones' at SS and 7 ps before at FF. Their
 branches cross the inner partitions straight on M6, and are faster than the
 clock tree stage's estimate, to which the inner branches were trimmed. The
 chip sees only the ports, so this skew is the block's own, and flat timing
-covers it in both modes (func: setup +7.5 ps at SS, hold +5.4 ps at FF;
-scan shift: hold +9.4 ps at FF). Sign-off's mean arrival of ``clk_axi`` at
-its registers is 326.1 ps at FF against 323.6 ps for ``clk`` (544.3 and
-534.0 ps at SS).
+covers it in both modes (func: setup +4.2 ps at SS, hold +6.1 ps at FF;
+scan shift: hold +8.3 ps at FF). Sign-off's mean arrival of ``clk_axi`` at
+its port registers is 329.0 ps at FF against 325.6 ps for ``clk`` (547.2
+and 537.5 ps at SS).
 
 In scan shift both clocks run at 100 MHz.
 
@@ -105,7 +105,7 @@ over every M9 strap of its rail. The feed points that sign-off uses are
 generated from the grid into ``signoff/tracking_engine.bumps.toml``.
 
 The static IR drop budget is 3% per rail, shared as 0.5% inside a partition
-and 2.5% in the top, with 2.5 mW taken for each of the 12 memories. r27
+and 2.5% in the top, with 2.5 mW taken for each of the 12 memories. r28
 measured 0.37% (VDD) and 0.39% (VSS) in the partition and 1.21% (VDD) and
 0.86% (VSS) in the top. The drops add, so the chip may add at most
 3% - 1.21% - 0.37% = 1.42% on VDD and 3% - 0.86% - 0.39% = 1.75% on VSS
@@ -154,10 +154,10 @@ every port in scan shift            either    5 ns in and out
 
 Budgets count from the mean clock arrival at the block's registers. The
 block's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
-4 fF on each output. Sign-off of r27 met every budget with 18.0 ps of
-setup and 9.4 ps of hold slack or more, at all three corners, and flat
-timing of r27, whose reference for the ports is the mean over every
-register of both levels, met them with 7.5 ps and 5.4 ps. The partition's own
+4 fF on each output. Sign-off of r28 met every budget with 11.6 ps of
+setup and 9.3 ps of hold slack or more, at all three corners, and flat
+timing of r28, whose reference for the ports is the mean over every
+register of both levels, met them with 4.2 ps and 6.1 ps. The partition's own
 budgets, which compose across its four placements, are in the plan and in
 the hand-off's budget table.
 
@@ -169,7 +169,7 @@ Views
 bump feed points are the one generated file that is committed
 (``signoff/tracking_engine.bumps.toml``), and sign-off's ``rebuilt`` check
 compares it with the copy that ``make bumps-top`` builds. The views below
-were last collected by r27's ``make signoff`` (scripts of commit ``b7fdfb5``).
+were last collected by r28's ``make signoff`` (commit ``b7fdfb5``).
 
 =============================== ===================================== =================
 View                            File                                  Made by

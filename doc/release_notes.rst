@@ -4,26 +4,24 @@ Carrier tracking engine: release notes
 Release 1.0
 -----------
 
-Release 1.0 is the commit that adds these notes. Its RTL, constraints and
-scripts are those of commit ``b7fdfb5``; the commits between change only
-documents and run records. It is signed off by run r27
-(``runs/r25_r27_scan_out_clock_branches.rst``): ``make signoff`` with the
-scripts of commit ``b7fdfb5`` gave SIGNOFF PASS for ``tracking_partition``
-(28 checks) and ``tracking_engine`` (30 checks), recorded in
-``runs/signoff.csv``, and passed every one of the project's own checks:
-flat timing across both levels in both modes, the bus plan, the layout
-targets, the scan chain check, the shift simulation through every chain,
-the four-state reset simulation and the hand-off. ``signoff run
---release`` then passed on both levels on r27's databases
-(``tracking_partition``: 29 checks, ``tracking_engine``: 31), and
-``signoff/pending`` is empty.
+Release 1.0 is commit ``6f9f124``. Its RTL, constraints and scripts are
+those of commit ``b7fdfb5``; the commits between change only documents and
+run records. It is signed off by run r28 (``runs/r28_clean_signoff.rst``):
+``make signoff`` of commit ``b7fdfb5`` in a clean checkout with an empty
+build folder gave SIGNOFF PASS for ``tracking_partition`` (28 checks) and
+``tracking_engine`` (30 checks), recorded in ``runs/signoff.csv``, and
+passed every one of the project's own checks: flat timing across both
+levels in both modes, the bus plan, the layout targets, the scan chain
+check, the shift simulation through every chain, the four-state reset
+simulation and the hand-off. r28 ran as two invocations in the same
+folder, since a machine stop ended the first in the partition's detailed
+route; the second reran that route and everything after it.
 
-r27's build folder began as a copy of r26's, and so on back to r24, whose
-``make signoff`` started in an empty folder. The content stamps kept r24's
-partition stages, whose scripts have not changed since, and reran the
-partition's views and every top stage with the current scripts. A
-``make signoff`` of the release commit from an empty folder was started
-but had not finished when this release was made.
+``signoff run --release`` passed on both levels on the databases of r27
+(``tracking_partition``: 29 checks, ``tracking_engine``: 31), a build of
+the same scripts in a folder carried over from earlier runs, and
+``signoff/pending`` is empty. Its runs on r28's databases are in the r28
+record.
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -44,21 +42,21 @@ What the release holds
   SS, TT and FF, netlists, SPEF, SDCs, the port budget table and the bus
   plan of both levels (``doc/integration.rst``).
 
-Main figures of r27
+Main figures of r28
 ~~~~~~~~~~~~~~~~~~~
 
 =============================== ==========================================
-Figure                          r27
+Figure                          r28
 =============================== ==========================================
-partition sign-off              SIGNOFF PASS, 28 checks; setup +9.5 ps,
-                                hold +5.4 ps
-top sign-off                    SIGNOFF PASS, 30 checks; setup +18.0 ps,
-                                hold +9.4 ps
-flat timing                     func: setup +7.5 ps (SS), hold +5.4 ps
-                                (FF); scan_shift: hold +9.4 ps (FF)
-partition                       147.74 x 164.70 um, 75,399 cells placed,
+partition sign-off              SIGNOFF PASS, 28 checks; setup +5.9 ps,
+                                hold +6.1 ps
+top sign-off                    SIGNOFF PASS, 30 checks; setup +11.6 ps,
+                                hold +9.3 ps
+flat timing                     func: setup +4.2 ps (SS), hold +6.1 ps
+                                (FF); scan_shift: hold +8.3 ps (FF)
+partition                       147.74 x 164.70 um, 75,370 cells placed,
                                 53.5% utilization
-top                             654.48 x 167.94 um (3.90:1), 7,663 cells
+top                             654.48 x 167.94 um (3.90:1), 7,627 cells
                                 placed
 cells over both levels          246,133 (sign-off's count)
 static IR drop                  partition 0.39%; top 1.21% VDD, 0.86% VSS
@@ -81,6 +79,10 @@ Known limitations and estimates
   before the inner ones', because the clock tree stage prices the branches
   that cross the inner partitions as M5 wire and they are routed on M6.
   Flat timing passes with this skew.
-- The worst functional setup path of the top and of flat timing is
-  ``scan_out[3]`` (+18.0 ps alone, +7.5 ps flat), where the delay cell
-  that gives the shift-mode hold margin takes from the setup budget.
+- The delay cell on each ``scan_out`` that gives the shift-mode hold
+  margin takes from that output's functional setup budget: the top's worst
+  output path is ``scan_out[6]`` at +16.8 ps (SS).
+- Repeated builds of the same scripts at the same thread counts are close
+  but not identical (r28 against r24: one cell more mirrored in the clock
+  tree stage's detailed placement), so slack can differ by a few ps from
+  one build to the next.

@@ -40,6 +40,8 @@ r25   top        ECO: scan_out delay cells    flat timing      +13.3     0      
 r26   top        abstract: M6 per track       ECO (stopped)    -         -         -         0        -     die 654.5 x 167.9
 r27   partition  sign-off of r24's partition  sign-off         +9.5      0         +5.4      0        0     10,658 um2 placed, 53.5%
 r27   top        guides: outer clock branches flat timing      +7.5      0         +5.4      0        0     die 654.5 x 167.9
+r28   partition  make signoff, empty folder   sign-off         +5.9      0         +6.1      0        0     10,655 um2 placed, 53.5%
+r28   top        make signoff, empty folder   flat timing      +4.2      0         +6.1      0        0     die 654.5 x 167.9
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
@@ -60,9 +62,10 @@ IR drop <r13_top_grid_ir.rst>`_, `r14: partition with scan
 <r22_partition_clock_eco.rst>`_, `r23: top scan_out ECO
 <r23_top_scan_out_eco.rst>`_, `r24: make signoff in a clean checkout
 <r24_clean_signoff.rst>`_, `r25 to r27: scan_out margin and the outer clock
-branches <r25_r27_scan_out_clock_branches.rst>`_. Slack is the flow's final report at r11,
+branches <r25_r27_scan_out_clock_branches.rst>`_, `r28: make signoff of
+the release scripts in an empty folder <r28_clean_signoff.rst>`_. Slack is the flow's final report at r11,
 sign-off's at r12, r14 to r17, r21 (partition) and r22, the flow's global
 route report at r18 and r20, the clock tree stage's report at r19, the
 flow's final report at r21 (top), flat timing at r23 to r25 (top) (setup
 at SS in func, hold at FF in scan_shift), and flat timing over both modes
-at r27 (top).
+at r27 and r28 (top). r28's partition row is sign-off's.

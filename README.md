@@ -10,7 +10,7 @@ holds four placements of one hardened partition (`tracking_partition`, six
 channel lanes and three SRAM macros each), the drift estimator, a 32-bit
 AXI4-Lite port, the sample input and the measurement output.
 
-![The die of run r27 with its partitions merged in, M3 and M4 only, drawn from the GDS by flow/render_layout.py (make layout-picture)](doc/images/top_r27_gds.png)
+![The die of run r28 with its partitions merged in, M3 and M4 only, drawn from the GDS by flow/render_layout.py (make layout-picture)](doc/images/top_r28_gds.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports, registers
 and record formats in [doc/interface.rst](doc/interface.rst), the bus plan in
@@ -21,59 +21,58 @@ in [doc/integration.rst](doc/integration.rst). Runs and their records are in
 
 ## Status
 
-**Release 1.0** is the commit that adds this status, with the RTL,
-constraints and scripts of commit `b7fdfb5` (later commits change only
-documents and run records). Both levels are **signed off** by run r27
-([record](runs/r25_r27_scan_out_clock_branches.rst)): one `make signoff`
-of the scripts of commit `b7fdfb5` gave SIGNOFF PASS for the
-partition (28 checks) and for the top with the partition inside (30
-checks, levels among them), each with `signoff run --record` into
-[runs/signoff.csv](runs/signoff.csv), and passed every one of the
+**Release 1.0** is commit `6f9f124`, whose RTL, constraints and scripts
+are those of commit `b7fdfb5` (the commits between change only documents
+and run records). Both levels are **signed off** by run r28
+([record](runs/r28_clean_signoff.rst)): one `make signoff` of commit
+`b7fdfb5` in a clean checkout with an empty build folder gave SIGNOFF
+PASS for the partition (28 checks) and for the top with the partition
+inside (30 checks, levels among them), each with `signoff run --record`
+into [runs/signoff.csv](runs/signoff.csv), and passed every one of the
 project's own checks: flat timing across both levels, the bus plan, the
 layout targets (utilization 53.5%), the scan chain check, the shift
 simulation through every chain of both levels, the four-state reset
-simulation and the hand-off. `signoff run --release` then passed on both
-levels on r27's databases (29 and 31 checks). Among sign-off's checks are
-slack and hold at every corner in both modes, electrical limits, clocks,
-DRC, LVS, static IR drop, power, equivalence, gate-level simulation,
-mutants and coverage. The RTL is
-frozen at commit `b1c46f8`.
+simulation and the hand-off. Among sign-off's checks are slack and hold at
+every corner in both modes, electrical limits, clocks, DRC, LVS, static IR
+drop, power, equivalence, gate-level simulation, mutants and coverage. The
+RTL is frozen at commit `b1c46f8`.
 
-r27's build folder was not empty. The partition's stages are those of r24,
-a `make signoff` that began in an empty folder (commit `d251e98`, scripts
-of `645f506` for every stage); r25 to r27 each began from a copy of the
-previous run's folder, and the content stamps reran only what the newer
-scripts changed: the partition's views and the whole top. No partition
-script has changed since r24. A `make signoff` of the release commit from
-an empty folder takes about seven hours and has not been completed (r28
-was started and had reached the partition's detailed routing when this was
-written). The figures below come from r27 unless the row names another
-run.
+r28 ran as two invocations of `make signoff` in the same folder, since the
+first was ended by a machine stop during the partition's detailed route;
+the second found every finished stage up to date and began that route
+again. `signoff run --release` passed on both levels on r27's databases,
+whose scripts are the same (see the [r27
+record](runs/r25_r27_scan_out_clock_branches.rst)); its runs on r28's
+databases are in the r28 record. Commits after the release change the
+project's own checks (`checks/verdicts.tcl`: shared verdict lines, an item
+that cannot be judged fails) and CI, not the flow; those checks were run
+again on r28's databases and gave the same verdicts and figures. The
+figures below come from r28.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS | partition sign-off setup +9.5, hold +5.4 ps; top sign-off +18.0 / +9.4 ps; flat, both modes: setup +7.5 ps at SS, hold +5.4 ps at FF | r27 |
+| Core clock | 800 MHz at SS | partition sign-off setup +5.9, hold +6.1 ps; top sign-off +11.6 / +9.3 ps; flat, both modes: setup +4.2 ps at SS, hold +6.1 ps at FF | r28 |
 | Sample latency | at most 6 cycles (planned 5) | 5 | bench `+test=workload` |
 | Correction latency | at most 16 cycles (planned 12) | 12 | bench `+test=workload` |
 | Cycles per 1 ms sub-integration | 512 | 512 | bench `+test=workload` |
-| Partition size | about 26,000 cells, LANES 6 to 8 | 63,848 synthesized, 75,399 placed at LANES = 6 | r27 (r24's partition) |
-| Top size | about 14,000 cells | 6,677 synthesized, 7,663 placed | r27 |
-| Whole design | about 118,000 cells | 246,133 over both levels (sign-off's count) | r27 |
-| Partition utilization | 54% | 53.5% | r27 (own check) |
-| Outline goals | partition 25,500 um2, top 115,000 um2 | 24,333 um2 (147.7 x 164.7 um), 109,913 um2 | r27 |
-| Channels | at most 10 um | 8.05 um | r27 (own check) |
-| SLVT share | at most 32% | 4.3% partition, 2.9% top, 4.3% over the die | r27 (own check) |
-| Outline | about 4:1 | 3.90:1 (654.5 x 167.9 um) | r27 |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 1.21% VDD, 0.86% VSS with bump feeds | r27 |
-| DRC, LVS | clean | both levels DRC and LVS pass | r27 |
-| Clock slew | 60 ps on clock pins (sign-off) | partition 35.9 ps, top 27.9 ps at TT | r27 |
-| Clock skew between `clk` and `clk_axi` | balanced | sign-off's register means 326.1 and 323.6 ps at FF | r27 |
-| Skew between partitions | | outer partitions' clock pins 29 ps before the inner ones at SS, 7 ps at FF (r24: 31 and 48 ps after) | r27 (flat) |
-| Router violations, overflow | none | 0 and 0 at both levels | r27 |
-| Bus plan | every station, pin and crossing as planned | all; 2 of 508 crossings step on M3 (at most 0.72 um of 1.0) | r27 (own check) |
-| Power | | 117.1 mW (sign-off's estimate at TT with the workload's activity) | r27 |
-| Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 17 of 20; top 28 of 30, 16 of 20 | r27 |
-| Coverage | 90% lines and branches | partition 98.5 / 97.6%, top 98.7 / 97.6% | r27 |
+| Partition size | about 26,000 cells, LANES 6 to 8 | 63,848 synthesized, 75,370 placed at LANES = 6 | r28 |
+| Top size | about 14,000 cells | 6,677 synthesized, 7,627 placed | r28 |
+| Whole design | about 118,000 cells | 246,133 over both levels (sign-off's count) | r28 |
+| Partition utilization | 54% | 53.5% | r28 (own check) |
+| Outline goals | partition 25,500 um2, top 115,000 um2 | 24,333 um2 (147.7 x 164.7 um), 109,913 um2 | r28 |
+| Channels | at most 10 um | 8.05 um | r28 (own check) |
+| SLVT share | at most 32% | 4.3% partition, 3.0% top, 4.3% over the die | r28 (own check) |
+| Outline | about 4:1 | 3.90:1 (654.5 x 167.9 um) | r28 |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.39%; top 1.21% VDD, 0.86% VSS with bump feeds | r28 |
+| DRC, LVS | clean | both levels DRC and LVS pass | r28 |
+| Clock slew | 60 ps on clock pins (sign-off) | partition 36.5 ps, top 31.1 ps at TT | r28 |
+| Clock skew between `clk` and `clk_axi` | balanced | sign-off's register means 325.6 and 329.0 ps at FF | r28 |
+| Skew between partitions | | outer partitions' clock pins 29 ps before the inner ones at SS, 7 ps at FF | r28 (flat) |
+| Router violations, overflow | none | 0 and 0 at both levels | r28 |
+| Bus plan | every station, pin and crossing as planned | all; 2 of 508 crossings step on M3 (at most 0.72 um of 1.0) | r28 (own check) |
+| Power | | 117.1 mW (sign-off's estimate at TT with the workload's activity) | r28 |
+| Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 17 of 20; top 28 of 30, 16 of 20 | r28 |
+| Coverage | 90% lines and branches | partition 98.5 / 97.6%, top 98.7 / 97.6% | r28 |
 
 ## Closed and open
 
@@ -90,14 +89,12 @@ stage on the routed database that also sizes a delay cell on each
 `scan_out`; scan insertion at both levels with a chain check and a shift
 simulation (each seen to fail on a broken copy); the layout targets
 (utilization 53.5%); flat timing and the bus plan; the hand-off views
-(`make handoff`, in r27); sign-off of both levels and release 1.0
+(`make handoff`, in r28); sign-off of both levels and release 1.0
 ([doc/release_notes.rst](doc/release_notes.rst)).
 
-Open: [signoff/pending](signoff/pending) is empty. A `make signoff` of the
-release commit from an empty build folder has not been completed (see
-Status). The outer partitions are clocked 29 ps before the inner ones at
-SS, since the clock tree stage prices their branches as M5 wire; flat
-timing passes with it. The planned partition size is exceeded by 2.5
+Open: [signoff/pending](signoff/pending) is empty. The outer partitions
+are clocked 29 ps before the inner ones at SS, since the clock tree stage
+prices their branches as M5 wire; flat timing passes with it. The planned partition size is exceeded by 2.5
 times (within sign-off's size check), and the memories' timing, power and
 IR figures rest on a typical-only model.
 
