@@ -36,8 +36,10 @@ handoff: $(BUILD_DIR)/partition/views/final.done $(BUILD_DIR)/partition/final.gd
 	cd $(HANDOFF_DIR) && sha256sum bus_plan.rst */* > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF_DIR)"
 
-# Layout picture of the routed top for the README (make layout-picture)
+# Layout picture of the routed top for the README and the run record
+# (make layout-picture LAYOUT_RUN=r28)
+LAYOUT_RUN ?= latest
 .PHONY: layout-picture
 layout-picture: $(BUILD_DIR)/top/final.gds
 	$(PYTHON_EXE) flow/render_layout.py $< $(KIT_DIR)/KLayout/asap7.lyp $(BUILD_DIR)/top/layout.png
-	convert $(BUILD_DIR)/top/layout.png -crop 1340x350+30+15 -colors 32 doc/images/top_gds.png
+	convert $(BUILD_DIR)/top/layout.png -crop 1340x350+30+15 -colors 32 doc/images/top_$(LAYOUT_RUN)_gds.png

@@ -10,7 +10,7 @@ holds four placements of one hardened partition (`tracking_partition`, six
 channel lanes and three SRAM macros each), the drift estimator, a 32-bit
 AXI4-Lite port, the sample input and the measurement output.
 
-![The die of run r28 with its partitions merged in, M3 and M4 only, drawn from the GDS by flow/render_layout.py (make layout-picture)](doc/images/top_r28_gds.png)
+![The die of run r28 with its partitions merged in, M3 and M4 only, drawn from the GDS by flow/render_layout.py (make layout-picture LAYOUT_RUN=r28)](doc/images/top_r28_gds.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports, registers
 and record formats in [doc/interface.rst](doc/interface.rst), the bus plan in
