@@ -17,11 +17,9 @@ simulation and the hand-off. r28 ran as two invocations in the same
 folder, since a machine stop ended the first in the partition's detailed
 route; the second reran that route and everything after it.
 
-``signoff run --release`` passed on both levels on the databases of r27
-(``tracking_partition``: 29 checks, ``tracking_engine``: 31), a build of
-the same scripts in a folder carried over from earlier runs, and
-``signoff/pending`` is empty. Its runs on r28's databases are in the r28
-record.
+``signoff run --release`` then passed on both levels on r28's databases
+(``tracking_partition``: 29 checks, ``tracking_engine``: 31), as it had
+on those of r27, and ``signoff/pending`` is empty.
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~

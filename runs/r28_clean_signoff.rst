@@ -190,5 +190,4 @@ figures (``build/signoff-release/``):
 .. code-block:: text
 
    SIGNOFF PASS tracking_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The top's run had not finished when this record was written.
+   SIGNOFF PASS tracking_engine: 31 passed; not applicable: frozen, antenna, faults
