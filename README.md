@@ -41,9 +41,10 @@ r28 ran as two invocations of `make signoff` in the same folder, since the
 first was ended by a machine stop during the partition's detailed route;
 the second found every finished stage up to date and began that route
 again. `signoff run --release` then passed on both levels on r28's
-databases (29 and 31 checks), as it had on r27's. Commits after the release change the
-project's own checks (`checks/verdicts.tcl`: shared verdict lines, an item
-that cannot be judged fails) and CI, not the flow; those checks were run
+databases (29 and 31 checks), as it had on r27's. Commits after the
+release change the project's own checks (`checks/verdicts.tcl`: shared
+verdict lines, an item that cannot be judged fails), CI and the layout
+picture's file name, not the flow; those checks were run
 again on r28's databases and gave the same verdicts and figures. The
 figures below come from r28.
 
