@@ -336,7 +336,8 @@ over fixed branches instead: a trunk from the ``clk`` port up the spine to
 the partitions' pin height, a buffer at the spine edge for each inner
 partition, and for each outer partition a driver at the spine edge whose
 wire crosses the inner partition on the top's layers to a buffer in the
-channel. The inner branches are trimmed with buffers to the outer ones. The
+channel. Trim buffers then go on the branches, one at a time, each where it
+lowers the larger of the SS and FF spreads of the four pins the most. The
 partition's registers sit behind its own tree, whose mean latency the
 partition writes with its timing views (340 ps at SS and 210 ps at FF for
 r16), so the top's register tree is delayed at its root until the
@@ -361,10 +362,15 @@ reached its pin 31 ps (SS) and 48 ps (FF) after the inner ones (r24). The
 top's route and ECO stages therefore give the two outer branches routing
 guides of their own, straight across the inner partition on M6, and the
 detailed router puts them on a reserved track (r27: 156 um, 2.1 kOhm). The
-routed branch is then faster than the M5 wire that the estimate assumes,
-and the outer pins lead the inner ones by 29 ps at SS and 7 ps at FF (flat
-timing, ``make flat-timing``). Pricing the crossing as M6 in the balance
-loop would close the SS gap.
+routed branch is then faster than the M5 wire that the estimate assumes:
+trimmed on that estimate at SS alone, the outer pins led the inner ones by
+29 ps at SS and 7 ps at FF (r28, flat timing, ``make flat-timing``). The
+clock tree stage now prices each crossing from r28's extracted figures
+(13.1 Ohm and 0.107 fF a micron) after every estimate and trims at both
+corners, which left the routed pins within 1.6 ps at SS and 6.8 ps at FF
+in an experiment on the partition's clock tree views (r29). A crossing is
+mostly wire and a trim buffer is all cell, and the two scale differently
+from SS to FF, so buffers alone cannot bring both corners to zero.
 
 Floorplan
 ---------

@@ -2,7 +2,7 @@
 #
 # The tree builder would put the four partition clock pins on a macro tree
 # of its own, and the outer partitions' pins face the channels, far from the
-# spine. We keep them off the tree and feed them over fixed branches: a trunk
+# spine. They are kept off the tree and fed over fixed branches: a trunk
 # from the clock port up the spine, a buffer on each side for the inner
 # partition, and a driver that crosses the inner partition on the top's
 # layers to a buffer in the channel for the outer one. The branches are then
@@ -14,6 +14,17 @@ set branch_trim_buffer BUFx4f_ASAP7_75t_${flop_vt}
 set balance_buffer_high BUFx12f_ASAP7_75t_SL
 set balance_buffer_low BUFx4f_ASAP7_75t_R
 set branch_pin_name clk
+
+# Crossing wire over an inner partition, per micron
+# The tree is timed with M5 wire, but an outer branch crosses on a reserved
+# M6 track over the inner partition, with few neighbours. r28 extracted
+# 2.06 kOhm and 16.8 fF over its 157 um, where M5 prices 3.0 kOhm and
+# 27 fF, so the crossings read 30 ps slow at SS and 24 ps at FF. The inner
+# branches were trimmed to that, and the outer partitions came 29 ps early
+# at SS and 7 ps early at FF. After each estimate the crossings now get a
+# pi model of their own from these figures.
+set crossing_kohm_per_um 0.0131
+set crossing_ff_per_um 0.107
 
 proc branch_partitions {} {
     global partition_master
@@ -47,12 +58,77 @@ proc place_branch_buffer {name x y input_net} {
     return $output
 }
 
+# One trim buffer ahead of a partition clock pin, and its removal
+proc insert_trim {pin cell index} {
+    set net [get_name [get_nets -of_objects [get_pins $pin]]]
+    unset_dont_touch [get_nets $net]
+    insert_buffer -buffer_cell $cell -net $net -buffer_name [string map {/ _} $pin]_trim_$index
+    set_dont_touch [get_nets -of_objects [get_pins $pin]]
+    estimate_branch_parasitics
+    return [[[[block] findNet [get_name [get_nets -of_objects [get_pins $pin]]]] getFirstOutput] getInst]
+}
+
+# insert_buffer keeps the net's name on the load side
+proc remove_trim {pin trim} {
+    set input [[$trim findITerm A] getNet]
+    set output [[$trim findITerm Y] getNet]
+    unset_dont_touch [get_nets [$output getName]]
+    odb::dbInst_destroy $trim
+    foreach iterm [$input getITerms] {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    odb::dbNet_destroy $input
+    set_dont_touch [get_nets -of_objects [get_pins $pin]]
+    estimate_branch_parasitics
+}
+
+# Larger of the SS and FF spreads of arrival over the partition clock pins
+proc branch_skew {pins} {
+    set skew 0.0
+    foreach corner {ss ff} {
+        set arrivals [lmap pin $pins {branch_arrival $pin $corner}]
+        set skew [expr {max($skew, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
+    }
+    return $skew
+}
+
 # Arrival of the rising clock edge at a pin, midway between early and late
 proc branch_arrival {pin_name corner} {
     sta::worst_slack -max
     set pin [get_pins $pin_name]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc price_crossings {} {
+    global crossing_kohm_per_um crossing_ff_per_um loaded_corners
+    set previous [sta::cmd_scene]
+    foreach net [get_nets -quiet clk_branch_*_spine_clk] {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        set load [get_pins -of_objects $net -filter "direction == input"]
+        lassign [pin_centre [sta::sta_to_db_pin $driver]] driver_x driver_y
+        lassign [pin_centre [sta::sta_to_db_pin $load]] load_x load_y
+        set length [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
+        set resistance [expr {$crossing_kohm_per_um * $length}]
+        set wire [expr {$crossing_ff_per_um * $length}]
+        set pin_cap 0.0
+        foreach lib_pin [get_lib_pins */[get_property [get_cells -of_objects $load] ref_name]/[get_property $load lib_pin_name]] {
+            set pin_cap [expr {max($pin_cap, [get_property $lib_pin capacitance])}]
+        }
+        foreach corner $loaded_corners {
+            sta::set_cmd_scene [sta::find_scene $corner]
+            sta::set_pi_model [get_full_name $driver] [expr {$wire / 6.0}] [expr {$resistance * 12.0 / 25.0}] \
+                [expr {$wire * 5.0 / 6.0 + $pin_cap}]
+            sta::set_elmore [get_full_name $driver] [get_full_name $load] [expr {$resistance * ($wire / 2.0 + $pin_cap)}]
+        }
+    }
+    sta::set_cmd_scene $previous
+}
+
+proc estimate_branch_parasitics {} {
+    estimate_parasitics -placement
+    price_crossings
 }
 
 proc partition_latency {corner} {
@@ -116,26 +192,37 @@ proc clock_branches_after_tree {} {
         lappend pins $name/$branch_pin_name
     }
     set_dont_touch [get_nets [list [$trunk getName] [$split getName]]]
-    estimate_parasitics -placement
+    estimate_branch_parasitics
 
-    # Equal arrival at the four pins
-    set latest 0.0
-    foreach pin $pins {
-        set latest [expr {max($latest, [branch_arrival $pin ss])}]
-    }
-    foreach pin $pins {
-        set added 0
-        while {[branch_arrival $pin ss] < $latest - 4.0 && $added < 20} {
-            set net [get_name [get_nets -of_objects [get_pins $pin]]]
-            unset_dont_touch [get_nets $net]
-            insert_buffer -buffer_cell $branch_trim_buffer -net $net \
-                -buffer_name [string map {/ _} $pin]_trim_$added
-            set_dont_touch [get_nets -of_objects [get_pins $pin]]
-            incr added
-            estimate_parasitics -placement
+    # Equal arrival at the four pins, at both corners
+    # Trim buffers go one at a time on the pin and of the kind that lower the
+    # larger of the SS and FF spreads the most. The crossings are mostly wire,
+    # whose delay shrinks less from SS to FF than a buffer's, so a trim that
+    # equals the pins at SS alone leaves the outer ones late at FF.
+    set trim_cells [list $branch_trim_buffer $balance_buffer_high $balance_buffer_low]
+    set skew [branch_skew $pins]
+    puts $handle [format "pin arrival spread %5.1f ps before trimming" $skew]
+    set added 0
+    while {$added < 20} {
+        set best {}
+        foreach pin $pins {
+            foreach cell $trim_cells {
+                set trim [insert_trim $pin $cell $added]
+                set trial [branch_skew $pins]
+                remove_trim $pin $trim
+                if {![llength $best] || $trial < [lindex $best 0]} {
+                    set best [list $trial $pin $cell]
+                }
+            }
         }
-        puts $handle [format "%-18s %2d trim buffers" $pin $added]
+        lassign $best trial pin cell
+        if {$trial > $skew - 0.5} break
+        insert_trim $pin $cell $added
+        set skew $trial
+        incr added
+        puts $handle [format "%-18s trim %-22s spread %5.1f ps" $pin $cell $skew]
     }
+    puts $handle "$added trim buffers"
 
     # Partition registers, behind their own latency, against the top's
     # registers at both corners. The partitions' latency shrinks less from
@@ -184,7 +271,7 @@ proc clock_branches_after_tree {} {
             set_dont_touch $net
         }
         incr added
-        estimate_parasitics -placement
+        estimate_branch_parasitics
     }
     # Report at both corners
     foreach corner {ss ff} {
@@ -246,7 +333,7 @@ proc balance_other_clocks {report_file} {
             }
             insert_buffer -buffer_cell $cell -net [$port_net getName] -buffer_name ${name}_balance_$added
             incr added
-            estimate_parasitics -placement
+            estimate_branch_parasitics
             set last_ss $gap_ss
             set last_ff $gap_ff
             set gap_ss [expr {[mean_clock_arrival $reference ss] - [mean_clock_arrival $name ss]}]
