@@ -44,9 +44,16 @@ again. `signoff run --release` then passed on both levels on r28's
 databases (29 and 31 checks), as it had on r27's. Commits after the
 release change the project's own checks (`checks/verdicts.tcl`: shared
 verdict lines, an item that cannot be judged fails), CI and the layout
-picture's file name, not the flow; those checks were run
-again on r28's databases and gave the same verdicts and figures. The
-figures below come from r28.
+picture's file name; those checks were run again on r28's databases and
+gave the same verdicts and figures. Commit `41f8255` then changes one flow
+script, the top's clock branch step (`flow/clock_branches_top.tcl`): it
+prices the outer partitions' M6 crossings as routed and trims the branches
+at SS and FF together. In experiment r29
+([record](runs/r29_clock_branch_trim.rst)), on the partition's clock tree
+views, it brought the routed spread of the four partition clock pins from
+32.8 to 1.6 ps at SS and from 10.5 to 6.8 ps at FF. No `make signoff` of
+that commit has finished yet, so it is not signed off, and the figures
+below come from r28.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,7 +73,7 @@ figures below come from r28.
 | DRC, LVS | clean | both levels DRC and LVS pass | r28 |
 | Clock slew | 60 ps on clock pins (sign-off) | partition 36.5 ps, top 31.1 ps at TT | r28 |
 | Clock skew between `clk` and `clk_axi` | balanced | sign-off's register means 325.6 and 329.0 ps at FF | r28 |
-| Skew between partitions | | outer partitions' clock pins 29 ps before the inner ones at SS, 7 ps at FF | r28 (flat) |
+| Skew between partitions | | outer partitions' clock pins 29 ps before the inner ones at SS, 7 ps at FF; with `41f8255`'s branch step, pins within 1.6 ps at SS and 6.8 ps at FF (routed, not signed off) | r28 (flat); r29 (experiment) |
 | Router violations, overflow | none | 0 and 0 at both levels | r28 |
 | Bus plan | every station, pin and crossing as planned | all; 2 of 508 crossings step on M3 (at most 0.72 um of 1.0) | r28 (own check) |
 | Power | | 117.1 mW (sign-off's estimate at TT with the workload's activity) | r28 |
@@ -91,9 +98,11 @@ simulation (each seen to fail on a broken copy); the layout targets
 (`make handoff`, in r28); sign-off of both levels and release 1.0
 ([doc/release_notes.rst](doc/release_notes.rst)).
 
-Open: [signoff/pending](signoff/pending) is empty. The outer partitions
-are clocked 29 ps before the inner ones at SS, since the clock tree stage
-prices their branches as M5 wire; flat timing passes with it. The planned partition size is exceeded by 2.5
+Open: [signoff/pending](signoff/pending) is empty. In r28 the outer
+partitions are clocked 29 ps before the inner ones at SS, since the clock
+tree stage priced their branches as M5 wire; flat timing passes with it.
+The branch step of commit `41f8255` closes most of that gap in experiment
+r29, but has not been through `make signoff`. The planned partition size is exceeded by 2.5
 times (within sign-off's size check), and the memories' timing, power and
 IR figures rest on a typical-only model.
 
