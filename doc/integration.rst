@@ -44,7 +44,11 @@ The ranges are the earliest and latest register, and a partition's clock
 pin is read at its first load inside. The outer partitions' clock pins are
 reached 29 ps before the inner ones' at SS and 7 ps before at FF. Their
 branches cross the inner partitions straight on M6, and are faster than the
-clock tree stage's estimate, to which the inner branches were trimmed. The
+clock tree stage's estimate, to which the inner branches were trimmed.
+From commit ``41f8255`` the clock tree stage prices those crossings as
+routed and trims at SS and FF together: in its signed-off run r30 the four
+clock pins lie within 0.9 ps at SS and 6.9 ps at FF (outer pins later at
+FF). The views and figures of this document are release 1.0's, from r28. The
 chip sees only the ports, so this skew is the block's own, and flat timing
 covers it in both modes (func: setup +4.2 ps at SS, hold +6.1 ps at FF;
 scan shift: hold +8.3 ps at FF). Sign-off's mean arrival of ``clk_axi`` at

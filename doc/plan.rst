@@ -368,7 +368,9 @@ trimmed on that estimate at SS alone, the outer pins led the inner ones by
 clock tree stage now prices each crossing from r28's extracted figures
 (13.1 Ohm and 0.107 fF a micron) after every estimate and trims at both
 corners, which left the routed pins within 1.6 ps at SS and 6.8 ps at FF
-in an experiment on the partition's clock tree views (r29). A crossing is
+in an experiment on the partition's clock tree views (r29), and within
+0.9 ps at SS and 6.9 ps at FF in flat timing of the signed-off run r30,
+where the outer pins are the later ones at FF. A crossing is
 mostly wire and a trim buffer is all cell, and the two scale differently
 from SS to FF, so buffers alone cannot bring both corners to zero.
 

@@ -1,5 +1,5 @@
 r29: the partitions' clock branches trimmed at both corners, with the crossings priced
-=====================================================================================
+======================================================================================
 
 r28 reaches the outer partitions' clock pins 29 ps before the inner ones'
 at SS and 7 ps before at FF (flat timing). The clock tree stage trimmed the
@@ -103,5 +103,5 @@ What was not run
 
 No sign-off, flat timing, ECO or GDS of these tops. The change's effect on
 flat timing and on sign-off rests on a ``make signoff`` of the commit that
-carries it; until one passes, release 1.0 and the README's figures stay
-r28's.
+carries it: that is r30 (`r30_clean_signoff.rst <r30_clean_signoff.rst>`_),
+which passed. Release 1.0 stays r28's.

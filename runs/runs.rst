@@ -43,6 +43,8 @@ r27   top        guides: outer clock branches flat timing      +7.5      0      
 r28   partition  make signoff, empty folder   sign-off         +5.9      0         +6.1      0        0     10,655 um2 placed, 53.5%
 r28   top        make signoff, empty folder   flat timing      +4.2      0         +6.1      0        0     die 654.5 x 167.9
 r29   top        trim at SS and FF, M6 price  route, extract   -1.8      -1.9      -28.3     0        0     die 654.5 x 167.9, partition CTS views
+r30   partition  make signoff, empty folder   sign-off         +9.5      0         +5.4      0        0     10,658 um2 placed, 53.5%
+r30   top        make signoff, branch trim    flat timing      +1.7      0         +5.4      0        0     die 654.5 x 167.9
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
@@ -65,12 +67,13 @@ IR drop <r13_top_grid_ir.rst>`_, `r14: partition with scan
 <r24_clean_signoff.rst>`_, `r25 to r27: scan_out margin and the outer clock
 branches <r25_r27_scan_out_clock_branches.rst>`_, `r28: make signoff of
 the release scripts in an empty folder <r28_clean_signoff.rst>`_. `r29: clock branches trimmed at both
-corners <r29_clock_branch_trim.rst>`_. Slack is the flow's final report at r11,
+corners <r29_clock_branch_trim.rst>`_. `r30: make signoff of the two-corner
+clock branch step <r30_clean_signoff.rst>`_. Slack is the flow's final report at r11,
 sign-off's at r12, r14 to r17, r21 (partition) and r22, the flow's global
 route report at r18 and r20, the clock tree stage's report at r19, the
 flow's final report at r21 (top), flat timing at r23 to r25 (top) (setup
 at SS in func, hold at FF in scan_shift), and flat timing over both modes
-at r27 and r28 (top). r28's partition row is sign-off's. r29 is an
+at r27, r28 and r30 (top). The partition rows of r28 and r30 are sign-off's. r29 is an
 experiment on the partition's clock tree views: its slack is the flow's
 global route report, whose FF hold is the flow's own ``scan_out`` bound
 before the ECO stage (its figure is the routed spread of the partitions'

@@ -48,12 +48,19 @@ picture's file name; those checks were run again on r28's databases and
 gave the same verdicts and figures. Commit `41f8255` then changes one flow
 script, the top's clock branch step (`flow/clock_branches_top.tcl`): it
 prices the outer partitions' M6 crossings as routed and trims the branches
-at SS and FF together. In experiment r29
-([record](runs/r29_clock_branch_trim.rst)), on the partition's clock tree
-views, it brought the routed spread of the four partition clock pins from
-32.8 to 1.6 ps at SS and from 10.5 to 6.8 ps at FF. No `make signoff` of
-that commit has finished yet, so it is not signed off, and the figures
-below come from r28.
+at SS and FF together (experiment r29,
+[record](runs/r29_clock_branch_trim.rst)). Run r30
+([record](runs/r30_clean_signoff.rst)) signs that commit off: one
+`make signoff` of `41f8255` in an empty folder on a new machine (its
+partition stages built by a first invocation at `1028f50`, whose partition
+inputs are the same) passed all 20 steps, with SIGNOFF PASS for the
+partition (28 checks, setup +9.5 ps, hold +5.4 ps) and the top (30 checks,
+setup +36.7 ps, hold +9.8 ps, `scan_out[0]` +22.1 ps), and flat timing
+passing both modes (setup +1.7 ps at SS on `scan_out[0]`, hold +5.4 ps at
+FF). Its four partition clock pins lie within 0.9 ps at SS and 6.9 ps at
+FF, against 30.2 and 7.7 ps in r28. `runs/signoff.csv` holds r30's
+figures. `signoff run --release` was not run on r30, so release 1.0 stays
+`6f9f124`, and the table below is the release run's, r28.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -73,7 +80,7 @@ below come from r28.
 | DRC, LVS | clean | both levels DRC and LVS pass | r28 |
 | Clock slew | 60 ps on clock pins (sign-off) | partition 36.5 ps, top 31.1 ps at TT | r28 |
 | Clock skew between `clk` and `clk_axi` | balanced | sign-off's register means 325.6 and 329.0 ps at FF | r28 |
-| Skew between partitions | | outer partitions' clock pins 29 ps before the inner ones at SS, 7 ps at FF; with `41f8255`'s branch step, pins within 1.6 ps at SS and 6.8 ps at FF (routed, not signed off) | r28 (flat); r29 (experiment) |
+| Skew between partitions | | outer partitions' clock pins 29 ps before the inner ones at SS, 7 ps at FF; with `41f8255`'s branch step, pins within 0.9 ps at SS and 6.9 ps at FF | r28 (flat); r30 (flat) |
 | Router violations, overflow | none | 0 and 0 at both levels | r28 |
 | Bus plan | every station, pin and crossing as planned | all; 2 of 508 crossings step on M3 (at most 0.72 um of 1.0) | r28 (own check) |
 | Power | | 117.1 mW (sign-off's estimate at TT with the workload's activity) | r28 |
@@ -98,11 +105,14 @@ simulation (each seen to fail on a broken copy); the layout targets
 (`make handoff`, in r28); sign-off of both levels and release 1.0
 ([doc/release_notes.rst](doc/release_notes.rst)).
 
-Open: [signoff/pending](signoff/pending) is empty. In r28 the outer
-partitions are clocked 29 ps before the inner ones at SS, since the clock
-tree stage priced their branches as M5 wire; flat timing passes with it.
-The branch step of commit `41f8255` closes most of that gap in experiment
-r29, but has not been through `make signoff`. The planned partition size is exceeded by 2.5
+Open: [signoff/pending](signoff/pending) is empty. In release 1.0 (r28)
+the outer partitions are clocked 29 ps before the inner ones at SS, since
+the clock tree stage priced their branches as M5 wire; flat timing passes
+with it. Commit `41f8255` closes that gap at SS (r30, signed off); 6.9 ps
+remain at FF, since trim buffers and the crossing wire scale differently
+from SS to FF, and r30's flat setup margin on `scan_out[0]` is 1.7 ps. The
+same scripts land on one of at least two results (r30's partition equals
+r24's figures, r28's differs by one mirrored cell and what follows). The planned partition size is exceeded by 2.5
 times (within sign-off's size check), and the memories' timing, power and
 IR figures rest on a typical-only model.
 
