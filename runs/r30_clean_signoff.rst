@@ -168,8 +168,17 @@ runs beside the own checks.
 .. image:: ../doc/images/top_r30_gds.png
    :alt: r30's die with its partitions merged in, M3 and M4 only
 
-What was not run
-----------------
+Release runs
+------------
 
-``signoff run --release`` was not run on r30's databases. Release 1.0
-stays commit ``6f9f124``, signed off by r28.
+``signoff run --release`` on r30's databases, from the checkout of commit
+``870eaee``, whose ``signoff/pending`` is empty and whose
+``runs/signoff.csv`` holds r30's figures (``build/signoff-release-r30/``):
+
+.. code-block:: text
+
+   SIGNOFF PASS tracking_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tracking_engine: 31 passed; not applicable: frozen, antenna, faults
+
+No new release was declared from them: release 1.0 stays commit
+``6f9f124``, signed off by r28, with its release notes and hand-off.

@@ -59,8 +59,9 @@ setup +36.7 ps, hold +9.8 ps, `scan_out[0]` +22.1 ps), and flat timing
 passing both modes (setup +1.7 ps at SS on `scan_out[0]`, hold +5.4 ps at
 FF). Its four partition clock pins lie within 0.9 ps at SS and 6.9 ps at
 FF, against 30.2 and 7.7 ps in r28. `runs/signoff.csv` holds r30's
-figures. `signoff run --release` was not run on r30, so release 1.0 stays
-`6f9f124`, and the table below is the release run's, r28.
+figures, and `signoff run --release` passed on both levels on r30's
+databases (29 and 31 checks). No new release was declared: release 1.0
+stays `6f9f124`, and the table below is the release run's, r28.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
