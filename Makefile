@@ -41,7 +41,8 @@ $(BUILD_DIR)/kit/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 kit: $(KIT_LIBS)
 
 # Content stamp: the file is rewritten only when the digest of the named
-# files and values changes, and each stage depends on its stamp.
+# files and values changes, and each stage depends on its stamp. A stage's
+# thread count is one of its values, since the tools' results may follow it.
 #   $(call stamp,FILES,VALUES)
 define stamp
 	@mkdir -p "$$(readlink -m $(@D))"
@@ -74,30 +75,30 @@ $$(L_$(1))/synth.v: $$(L_$(1))/synth.stamp | kit
 
 $$(L_$(1))/floorplan.stamp: flow/floorplan_$(1).tcl $(COMMON_TCL) flow/settings/$(1).tcl \
         constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/synth.v $$(VIEWS_FOR_$(1)) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^))
+	$$(call stamp,$$(filter-out FORCE,$$^),threads $(THREADS))
 $$(L_$(1))/floorplan.odb: $$(L_$(1))/floorplan.stamp
 	$$(call run,$(1),floorplan,$(OPENROAD_RUN) flow/floorplan_$(1).tcl)
 
 $$(L_$(1))/pdn.stamp: flow/pdn_$(1).tcl $(COMMON_TCL) flow/settings/$(1).tcl $$(L_$(1))/floorplan.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^))
+	$$(call stamp,$$(filter-out FORCE,$$^),threads $(THREADS))
 $$(L_$(1))/pdn.odb: $$(L_$(1))/pdn.stamp
 	$$(call run,$(1),pdn,$(OPENROAD_RUN) flow/pdn_$(1).tcl)
 
 $$(L_$(1))/global_place.stamp: flow/global_place.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
         constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/pdn.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^))
+	$$(call stamp,$$(filter-out FORCE,$$^),threads $(THREADS))
 $$(L_$(1))/global_place.odb: $$(L_$(1))/global_place.stamp
 	$$(call run,$(1),global_place,$(OPENROAD_RUN) flow/global_place.tcl)
 
 $$(L_$(1))/check.stamp: flow/check.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
         constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/global_place.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^))
+	$$(call stamp,$$(filter-out FORCE,$$^),threads $(THREADS))
 $$(L_$(1))/reports/check.txt: $$(L_$(1))/check.stamp
 	$$(call run,$(1),check,$(OPENROAD_RUN) flow/check.tcl)
 
 $$(L_$(1))/place.stamp: flow/place.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
         constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/global_place.odb $$(L_$(1))/reports/check.txt FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^))
+	$$(call stamp,$$(filter-out FORCE,$$^),threads $(THREADS))
 $$(L_$(1))/place.odb: $$(L_$(1))/place.stamp
 	$$(call run,$(1),place,$(OPENROAD_RUN) flow/place.tcl)
 
@@ -125,7 +126,7 @@ VIEWS_FOR_top := $(BUILD_DIR)/partition/views/final.done
 
 $(BUILD_DIR)/partition/views.stamp: flow/views_partition.tcl $(COMMON_TCL) flow/settings/partition.tcl \
         constraints/tracking_partition.func.sdc $(BUILD_DIR)/partition/place.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^))
+	$(call stamp,$(filter-out FORCE,$^),threads $(THREADS))
 $(BUILD_DIR)/partition/views_place/tracking_partition.lef: $(BUILD_DIR)/partition/views.stamp
 	$(call run,partition,views_lef,VIEW_CORNER=lef $(OPENROAD_RUN) flow/views_partition.tcl)
 $(BUILD_DIR)/partition/views_place/tracking_partition_%.lib: $(BUILD_DIR)/partition/views.stamp
@@ -150,3 +151,4 @@ include checks/flat.mk
 include flow/scan.mk
 include flow/handoff.mk
 include flow/signoff.mk
+include flow/digest.mk

@@ -134,8 +134,8 @@ repair_design
 repair_with_hold_margins $setup_margin $hold_margin $shift_hold_margin -repair_tns 100
 
 # Legalization
+# No optimize_mirroring, whose result depends on memory addresses (r31)
 detailed_placement
-optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/cts_check.txt
 global_connect
 estimate_parasitics -placement

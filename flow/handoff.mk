@@ -6,7 +6,7 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 
 $(BUILD_DIR)/top/views_top.stamp: flow/views_top.tcl $(COMMON_TCL) flow/settings/top.tcl \
         constraints/tracking_engine.func.sdc $(BUILD_DIR)/top/final.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^))
+	$(call stamp,$(filter-out FORCE,$^),threads $(THREADS))
 $(BUILD_DIR)/top/views/views.done: $(BUILD_DIR)/top/views_top.stamp
 	$(call run,top,views_top_lef,VIEW_CORNER=lef $(OPENROAD_RUN) flow/views_top.tcl)
 	$(call run,top,views_top_ss,VIEW_CORNER=ss $(OPENROAD_RUN) flow/views_top.tcl)

@@ -12,8 +12,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Legalization
+# No optimize_mirroring: it visits nets in the order of a table hashed on
+# their addresses, so its result changed from one run to the next (r31)
 detailed_placement
-optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/place_check.txt
 global_connect
 foreach net {VDD VSS} {

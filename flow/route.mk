@@ -36,38 +36,38 @@ CLOCK_GUIDES_top := flow/clock_crossings_top.tcl
 define route_rules
 $$(L_$(1))/cts.stamp: flow/cts.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
         constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/place.odb $$(ROUTE_VIEWS_$(1)) $$(CTS_EXTRA_$(1)) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^))
+	$$(call stamp,$$(filter-out FORCE,$$^),threads $(THREADS))
 $$(L_$(1))/cts.odb: $$(L_$(1))/cts.stamp
 	$$(call run,$(1),cts,$(OPENROAD_RUN) flow/cts.tcl)
 
 $$(L_$(1))/global_route.stamp: flow/global_route.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
         constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/cts.odb $$(REPAIR_WRAPPER_$(1)) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^))
+	$$(call stamp,$$(filter-out FORCE,$$^),threads $(THREADS))
 $$(L_$(1))/global_route.odb: $$(L_$(1))/global_route.stamp
 	$$(call run,$(1),global_route,STAGE_SCRIPT=flow/global_route.tcl $(OPENROAD_RUN) $$(or $$(REPAIR_WRAPPER_$(1)),flow/global_route.tcl))
 
 $$(L_$(1))/route.stamp: flow/route.tcl $(COMMON_TCL) flow/settings/$(1).tcl $$(L_$(1))/global_route.odb \
         $$(ROUTE_WRAPPER_$(1)) $$(CLOCK_GUIDES_$(1)) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^))
+	$$(call stamp,$$(filter-out FORCE,$$^),threads $(ROUTE_THREADS))
 $$(L_$(1))/route.odb: $$(L_$(1))/route.stamp
 	$$(call run,$(1),route,$(OPENROAD_ROUTE) $$(or $$(ROUTE_WRAPPER_$(1)),flow/route.tcl))
 
 # Parasitics of the routed database, then the ECO on them (flow/eco.tcl)
 $$(L_$(1))/extract.stamp: flow/extract.tcl $(COMMON_TCL) flow/settings/$(1).tcl $$(L_$(1))/route.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^))
+	$$(call stamp,$$(filter-out FORCE,$$^),threads $(THREADS))
 $$(L_$(1))/route.spef: $$(L_$(1))/extract.stamp
 	$$(call run,$(1),extract,$(OPENROAD_RUN) flow/extract.tcl)
 
 $$(L_$(1))/eco.stamp: flow/eco.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
         constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/route.odb $$(L_$(1))/route.spef $$(REPAIR_WRAPPER_$(1)) \
         $$(ECO_WRAPPER_$(1)) $$(CLOCK_GUIDES_$(1)) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^))
+	$$(call stamp,$$(filter-out FORCE,$$^),threads $(ROUTE_THREADS))
 $$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
 	$$(call run,$(1),eco,STAGE_SCRIPT=flow/eco.tcl $(OPENROAD_ROUTE) $$(or $$(ECO_WRAPPER_$(1)),$$(REPAIR_WRAPPER_$(1)),flow/eco.tcl))
 
 $$(L_$(1))/finish.stamp: flow/finish.tcl $(COMMON_TCL) flow/settings/$(1).tcl \
         constraints/$(DESIGN_$(1)).func.sdc $$(L_$(1))/eco.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^))
+	$$(call stamp,$$(filter-out FORCE,$$^),threads $(THREADS))
 $$(L_$(1))/final.odb: $$(L_$(1))/finish.stamp
 	$$(call run,$(1),finish,$(OPENROAD_RUN) flow/finish.tcl)
 $$(L_$(1))/final.def: $$(L_$(1))/final.odb
@@ -95,7 +95,7 @@ FINAL_VIEWS := $(BUILD_DIR)/partition/views/tracking_partition.lef \
                $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/partition/views/tracking_partition_$(corner).lib)
 $(BUILD_DIR)/partition/views_final.stamp: flow/views_final.tcl $(COMMON_TCL) flow/settings/partition.tcl \
         constraints/tracking_partition.func.sdc $(BUILD_DIR)/partition/final.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^))
+	$(call stamp,$(filter-out FORCE,$^),threads $(THREADS))
 $(BUILD_DIR)/partition/views/final.done: $(BUILD_DIR)/partition/views_final.stamp
 	$(call run,partition,views_final_lef,VIEW_CORNER=lef $(OPENROAD_RUN) flow/views_final.tcl)
 	$(call run,partition,views_final_ss,VIEW_CORNER=ss $(OPENROAD_RUN) flow/views_final.tcl)
@@ -110,7 +110,7 @@ final: final-partition views-final-partition final-top
 # Bump feed points for sign-off's IR drop analysis, from the top's grid.
 # signoff/tracking_engine.bumps.toml is a committed copy, compared by sign-off.
 $(BUILD_DIR)/top/bumps.stamp: flow/bump_sources.tcl $(COMMON_TCL) flow/settings/top.tcl $(BUILD_DIR)/top/pdn.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^))
+	$(call stamp,$(filter-out FORCE,$^),threads $(THREADS))
 $(BUILD_DIR)/top/bumps.toml: $(BUILD_DIR)/top/bumps.stamp
 	$(call run,top,bumps,BUMP_FILE=$@ $(OPENROAD_RUN) flow/bump_sources.tcl)
 
