@@ -198,6 +198,23 @@ if {[setting FLAT_STEP session] eq "summary"} {
         }
     }
 
+    # The comparison with each level alone is part of the result, so a level's
+    # report that is absent, or lacks a figure, fails the check
+    foreach {level file} [list top $top_report partition $partition_report] {
+        set verdict [level_verdict $file]
+        if {$verdict in {absent unreadable}} {
+            fail "comparison: the $level report $file is $verdict"
+        }
+    }
+    foreach row $comparison {
+        foreach {level column} {top 4 partition 6} {
+            set value [lindex $row $column]
+            if {![string is double -strict $value]} {
+                fail "comparison: [join [lrange $row 0 2] " "] has no $level figure ($value)"
+            }
+        }
+    }
+
     # Tables
     set lines {}
     lappend lines "Flat timing of tracking_engine with every partition placed as its netlist and parasitics"

@@ -9,13 +9,16 @@
 # then the partition's sign-off run beside the top's build (sign-off reads
 # finished files and runs no stage); then the top's sign-off run beside the
 # hand-off and the own checks, which run at THREADS. The partition's sign-off
-# run beside the top's 8-thread routing takes 6 cores, the top's 10.
+# run beside the top's 8-thread routing takes 6 cores, the top's 10. Flat
+# timing compares itself with both sign-off reports, and a sign-off run
+# empties its folder while it runs, so flat timing comes last.
 
 SIGNOFF_CORES_BESIDE ?= 6
 SIGNOFF_CORES_TOP ?= 10
+SIGNOFF_CHECKS_LAST := flat-timing
 SIGNOFF_CHECKS := \
     handoff reset-four-state scan-chains scan-chains-fault scan-shift-partition scan-shift-top scan-shift-fault \
-    flat-timing flat-timing-fault layout-targets-partition layout-targets-top layout-targets-fault bus-plan bus-plan-fault
+    flat-timing-fault layout-targets-partition layout-targets-top layout-targets-fault bus-plan bus-plan-fault
 
 .PHONY: signoff signoff-partition signoff-top
 signoff:
@@ -36,9 +39,10 @@ signoff:
 	beside signoff-top signoff-top SIGNOFF_CORES=$(SIGNOFF_CORES_TOP); \
 	for check in $(SIGNOFF_CHECKS); do step $$check $$check; done; \
 	wait; \
+	for check in $(SIGNOFF_CHECKS_LAST); do step $$check $$check; done; \
 	cat $(BUILD_DIR)/signoff_beside.txt >> $(BUILD_DIR)/signoff_verdicts.txt
 	@echo "make signoff verdicts:"; cat $(BUILD_DIR)/signoff_verdicts.txt
-	@test $$(grep -c '^PASS' $(BUILD_DIR)/signoff_verdicts.txt) -eq $$(( $(words $(SIGNOFF_CHECKS)) + 6 ))
+	@test $$(grep -c '^PASS' $(BUILD_DIR)/signoff_verdicts.txt) -eq $$(( $(words $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_LAST)) + 6 ))
 	@! grep -q '^FAIL' $(BUILD_DIR)/signoff_verdicts.txt
 
 signoff-partition:
