@@ -152,3 +152,4 @@ include flow/scan.mk
 include flow/handoff.mk
 include flow/signoff.mk
 include flow/digest.mk
+include checks/area_report.mk
