@@ -37,8 +37,15 @@ $(BUILD_DIR)/kit/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 	@mkdir -p "$$(readlink -m $(@D))"
 	gunzip -c $< > $@
 
+# The flow's own Yosys passes
+YOSYS_PASSES := flow/full_adders.cc
+YOSYS_PLUGIN := $(BUILD_DIR)/kit/flow_passes.so
+$(YOSYS_PLUGIN): $(YOSYS_PASSES)
+	@mkdir -p "$$(readlink -m $(@D))"
+	yosys-config --build $@ $^
+
 .PHONY: kit
-kit: $(KIT_LIBS)
+kit: $(KIT_LIBS) $(YOSYS_PLUGIN)
 
 # Content stamp: the file is rewritten only when the digest of the named
 # files and values changes, and each stage depends on its stamp. A stage's
@@ -68,7 +75,7 @@ OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 define level_rules
 L_$(1) := $(BUILD_DIR)/$(1)
 
-$$(L_$(1))/synth.stamp: flow/synth.tcl flow/clock_gate.v $(COMMON_TCL) flow/settings/$(1).tcl $(RTL) FORCE
+$$(L_$(1))/synth.stamp: flow/synth.tcl flow/clock_gate.v $(YOSYS_PASSES) $(COMMON_TCL) flow/settings/$(1).tcl $(RTL) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(LANES) $(CLOCK_PERIOD))
 $$(L_$(1))/synth.v: $$(L_$(1))/synth.stamp | kit
 	$$(call run,$(1),synth,$(YOSYS) -c flow/synth.tcl)

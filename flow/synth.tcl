@@ -46,8 +46,19 @@ foreach pattern $kept_registers {
     setattr -set keep 1 w:$pattern {%ci1:+$dff,$sdff,$dffe,$sdffe,$sdffce[Q]} {t:$*dff*} %i
 }
 
-# Generic synthesis without ABC; prefix adders for the carry chains
-synth -top $design_name -flatten -noabc -extra-map +/choices/kogge-stone.v
+# Generic synthesis without ABC. Carry chains get Yosys's Brent-Kung prefix
+# network: Kogge-Stone on every adder cost about 1,000 cells a partition, and
+# ABC's mapping to the period relaxes most of them to ripple chains anyway.
+synth -top $design_name -flatten -noabc
+opt -purge
+
+# Full adders, most of them in the carry-save trees and the ripple ends of
+# the adders, as the kit's full adder cell instead of three gates each
+# (flow/full_adders.cc)
+plugin -i $::env(BUILD_DIR)/kit/flow_passes.so
+extract_fa -fa
+yosys map_full_adders -cell FAx1_ASAP7_75t_R
+techmap
 opt -purge
 
 # Registers keep the RTL name of the signal they drive, for readable paths
@@ -68,8 +79,21 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_R"
 puts $handle "set_load 3.9"
 close $handle
-abc -D $period -constr $constraints {*}$liberty_args {*}$dont_use_args
 
+# Yosys's own script for a delay target, with a second round of structural
+# choices and mapping on the mapped network, which saves about 360 cells
+set abc_script $out_dir/abc.script
+set handle [open $abc_script w]
+puts $handle [join [list strash "&get -n" "&fraig -x" "&put" scorr dc2 dretime strash "&get -n" \
+    "&dch -f" "&nf -D $period" "&st" "&dch -f" "&nf -D $period" "&put" \
+    buffer "upsize -D $period" "dnsize -D $period" "stime -p"] "; "]
+close $handle
+abc -D $period -constr $constraints -script $abc_script {*}$liberty_args {*}$dont_use_args
+
+# ABC buffers fanout and sizes with the buffers in place. Global placement
+# strips every buffer and repairs from the placement, so they go here already
+# and are not counted as logic.
+chtype -set {$_BUF_} t:BUF*_ASAP7_75t_*
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
