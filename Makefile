@@ -160,3 +160,4 @@ include flow/handoff.mk
 include flow/signoff.mk
 include flow/digest.mk
 include checks/area_report.mk
+include checks/proofs.mk

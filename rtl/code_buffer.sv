@@ -42,6 +42,7 @@ module code_buffer (
   logic         following_clk;
   logic [127:0] current_data;
   logic [127:0] following_data;
+  logic [127:0] following_inverted;
 
   assign current_word = base[11:7];
   assign following_word = current_word + 5'd1;
@@ -67,11 +68,16 @@ module code_buffer (
     .gated_clk  (following_clk)
   );
 
+  // Slot B holds its word inverted. The kit's flops have an inverted output
+  // only, so the hops from the fetch register to B and from B to A then need
+  // no inverter.
   always_ff @(posedge current_clk)
     current_data <= following_data;
 
   always_ff @(posedge following_clk)
-    following_data <= fetch_data;
+    following_inverted <= ~fetch_data;
+
+  assign following_data = ~following_inverted;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin

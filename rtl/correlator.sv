@@ -165,6 +165,7 @@ module correlator (
   logic        restart;
   logic [ARMS-1:0][18:0] accumulator;
   logic [ARMS-1:0][18:0] dump;
+  logic [ARMS-1:0][18:0] dump_inverted;
 
   assign restart = sum_first | start;
   assign dump_load = sum_valid & sum_first & ~start & ~rst;
@@ -192,8 +193,13 @@ module correlator (
     .gated_clk  (dump_clk)
   );
 
+  // The dump registers hold the sums inverted. The kit's flops have an
+  // inverted output only, so the hop from the accumulators and the dump
+  // outputs then need no inverter.
   always_ff @(posedge dump_clk)
-    dump <= accumulator;
+    dump_inverted <= ~accumulator;
+
+  assign dump = ~dump_inverted;
 
   always_ff @(posedge clk)
     dump_valid <= dump_load;
