@@ -77,3 +77,9 @@ reason = "scan flops and chains are stitched after synthesis; functional mode ho
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the chain ends (DLLx1, transparent while clk is low), stitched with the scan chains"
+
+# Synthesized cells at most the specification's ceiling (the size check
+# alone lets 1.5 times it pass)
+[[goal]]
+figure = "synth_cells"
+max = 52000
