@@ -300,6 +300,51 @@ foreach group $groups {
     }
 }
 
+# Inverters between two flops of the flat netlist, by the unit of the flop
+# that drives them: the kit's scan flop has QN only, so a register that
+# loads another register needs one
+set flop_outputs [dict create]
+set flop_inputs [dict create]
+set flop_inverters {}
+set netlist_text [read_file $flat_netlist]
+foreach {whole type name pins} [regexp -all -inline {\n\s*(\w+)\s+(\S+)\s*\(([^;]*?)\);} $netlist_text] {
+    set connections [dict create]
+    foreach {pin_whole pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
+        dict set connections $pin [string trim $net]
+    }
+    if {[string match DFF*_ASAP7_75t_* $type]} {
+        if {[dict exists $connections QN]} {
+            dict set flop_outputs [dict get $connections QN] $name
+        }
+        if {[dict exists $connections D]} {
+            dict set flop_inputs [dict get $connections D] 1
+        }
+    } elseif {[string match INV*_ASAP7_75t_* $type]} {
+        lappend flop_inverters [dict get $connections A] [dict get $connections Y]
+    }
+}
+set between [dict create]
+set between_total 0
+foreach {input output} $flop_inverters {
+    if {![dict exists $flop_outputs $input] || ![dict exists $flop_inputs $output]} continue
+    set path [split [regsub {g_lane\[[0-9]+\]\.u_lane} [string trimleft [dict get $flop_outputs $input] "\\"] lane] .]
+    set unit [join [lrange $path 0 end-1] .]
+    if {$unit eq ""} {
+        set unit "partition registers"
+    }
+    dict incr between $unit
+    incr between_total
+}
+if {![dict size $flop_outputs]} {
+    error "no flops found in $flat_netlist"
+}
+lappend lines ""
+lappend lines "Inverters between two flops in the flat netlist, by the unit of the driving flop (lanes together)"
+foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $between] {
+    lappend lines [format "  %-40s %6d" $unit $count]
+}
+lappend lines [format "  %-40s %6d" total $between_total]
+
 foreach growth $growth_files {
     lappend lines ""
     lappend lines ""
