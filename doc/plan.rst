@@ -585,11 +585,26 @@ within the 25,500 um2 outline goal), and the top's die follows from it, about
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``b1c46f8``. Its last changes were the casts in
-``config_endpoint`` that Icarus needs for the four-state reset simulation
-(Yosys proves them equal to the earlier form) and the order in which the top
-scan chains pass the partitions (r15), which touches only the scan ports'
-wiring. Measured at the floorplans of that RTL with scan: partition core
-143.86 x 160.38 um (23,072 um2) and die 146.02 x 162.54 um (r14), top die
-647.57 x 165.78 um (107,354 um2, 3.91:1, r15). Later changes to the RTL go
-through a patch in eco/ with its own sign-off configuration.
+The RTL was frozen at commit ``b1c46f8`` for release 1.0. Its last changes
+there were the casts in ``config_endpoint`` that Icarus needs for the
+four-state reset simulation and the order in which the top scan chains pass
+the partitions (r15).
+
+The freeze was reopened once after release 1.0, for area. The partition
+synthesized to 63,848 cells against the specification's ceiling of 52,000,
+and the area report (``make area-report``) counted 3,141 inverters between
+two flops of the flat netlist: the kit's only scan flop has an inverted
+output, so every register that loads another register needs one. The
+largest groups were slot B loading slot A in each code buffer (768), the
+accumulators loading the dump registers in each correlator (690) and the
+FFT's point registers (886). Two units were changed, and both are proved
+equal to release 1.0's RTL at their ports (``make proofs``, a Yosys
+equivalence with induction on one global clock):
+
+- ``code_buffer``: slot B holds its word inverted, so that the fetch
+  register to B and B to A are plain wires.
+- ``correlator``: the dump registers hold the sums inverted, so that the
+  accumulators to the dump registers and the dump outputs are plain wires.
+
+No unit's state, pipeline or memory use changed, so the architecture did
+not change. The RTL is frozen again at commit ``1733e19``.
