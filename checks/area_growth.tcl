@@ -144,7 +144,7 @@ proc classify {name master} {
     if {[regexp {^(input|output)[0-9]+$} $name]} {
         return port
     }
-    if {[regexp {^(place|rebuffer|split|wire|max_cap|max_length|load_slew)[0-9]+$} $name]} {
+    if {[regexp {^(place|rebuffer|split|wire|max_cap|max_length|load_slew)[0-9]*$} $name]} {
         return repair
     }
     if {[regexp {^clone[0-9]+$} $name]} {

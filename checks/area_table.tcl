@@ -34,7 +34,7 @@ foreach line [split [read_file $unit_table] \n] {
     }
 }
 
-set keys {unit module params cells area flops icg inv buf xor maj tie macros macro_area children}
+set keys {unit module params cells area flops icg inv buf xor maj fa tie macros macro_area children}
 foreach name $units {
     set figures [dict create]
     foreach line [split [read_file [file join $unit_dir $name.figures]] \n] {
@@ -121,6 +121,7 @@ set column_patterns {
     buf   {BUF*_ASAP7_75t_* HB*_ASAP7_75t_*}
     xor   {XOR*_ASAP7_75t_* XNOR*_ASAP7_75t_*}
     maj   {MAJ*_ASAP7_75t_*}
+    fa    {FA*_ASAP7_75t_*}
 }
 set flat [dict create cells [flat_count {*_ASAP7_75t_*}]]
 dict for {key patterns} $column_patterns {
@@ -153,12 +154,12 @@ if {$unit_macros != $flat_macros} {
 dict set flat area [expr {$flat_chip_area - $unit_macro_area}]
 
 # Table
-set columns {cells area flops icg inv buf xor maj}
-set row_format "%-46s %-28s %4s %7s %9s %6s %4s %6s %6s %8s %6s %9s %10s"
+set columns {cells area flops icg inv buf xor maj fa}
+set row_format "%-46s %-28s %4s %7s %9s %6s %4s %6s %6s %8s %6s %6s %9s %10s"
 proc row {label module count figures {scale 1}} {
     global row_format
     set cells ""
-    foreach key {cells area flops icg inv buf xor maj} {
+    foreach key {cells area flops icg inv buf xor maj fa} {
         if {![dict exists $figures $key]} {
             lappend cells ""
         } elseif {$key eq "area"} {
@@ -178,7 +179,7 @@ proc row {label module count figures {scale 1}} {
 
 proc add_to {sum_name figures scale} {
     upvar 1 $sum_name sum
-    foreach key {cells area flops icg inv buf xor maj} {
+    foreach key {cells area flops icg inv buf xor maj fa} {
         if {![dict exists $sum $key]} {
             dict set sum $key 0
         }
@@ -211,9 +212,9 @@ lappend lines ""
 lappend lines "Part 1: synthesis by unit. Each unit is synthesized on its own by flow/synth.tcl at the"
 lappend lines "partition's instance parameters; the unit's RTL black boxes (see its label) and the memories"
 lappend lines "are left out of its figures. cells and area: kit cells and their Liberty area (um2) for one"
-lappend lines "instance; flops: DFF*/SDF* and latches; BUF: BUF* and HB*; the last two columns are times inst."
+lappend lines "instance; flops: DFF*/SDF* and latches; BUF: BUF* and HB*; FA: full adder cells; the last two columns are times inst."
 lappend lines ""
-set header [format $row_format unit "module and parameters" inst cells area flops ICG INV BUF XOR/XNOR MAJ "cells*inst" "area*inst"]
+set header [format $row_format unit "module and parameters" inst cells area flops ICG INV BUF XOR/XNOR MAJ FA "cells*inst" "area*inst"]
 set rule [string repeat - [string length $header]]
 lappend lines $header
 lappend lines $rule

@@ -59,6 +59,7 @@ dict set figures inv [cells_of t:INV*_ASAP7_75t_* t:CKINV*_ASAP7_75t_*]
 dict set figures buf [cells_of t:BUF*_ASAP7_75t_* t:HB*_ASAP7_75t_*]
 dict set figures xor [cells_of t:XOR*_ASAP7_75t_* t:XNOR*_ASAP7_75t_*]
 dict set figures maj [cells_of t:MAJ*_ASAP7_75t_*]
+dict set figures fa [cells_of t:FA*_ASAP7_75t_*]
 dict set figures tie [cells_of t:TIEHI*_ASAP7_75t_* t:TIELO*_ASAP7_75t_*]
 
 # Memories, with their area apart

@@ -22,19 +22,22 @@ Levels
 ========= ====================== ============================================= ================= ========
 Level     Module                 Instances                                     Cells (measured)  Memories
 ========= ====================== ============================================= ================= ========
-partition ``tracking_partition`` ``u_partition_0`` to ``u_partition_3``, west  about 64,000      3
+partition ``tracking_partition`` ``u_partition_0`` to ``u_partition_3``, west  about 50,400      3
                                  to east
-top       ``tracking_engine``    one                                           about 6,700 own   none
+top       ``tracking_engine``    one                                           about 5,300 own   none
 ========= ====================== ============================================= ================= ========
 
 The statement of work estimates 26,000 cells a partition and 14,000 for the
-top, about 118,000 in all. Synthesis gives about 64,000 a partition with
-``LANES`` = 6 and 6,677 for the top's own logic, and the routed design holds
-246,133 cells over both levels as sign-off counts them (r17 with r16). The
-lane is the cause: its eight-sample phase arithmetic and six accumulators
-make one lane about 6,200 cells, so the partition is larger than planned
-even at the smallest accepted ``LANES``. Nothing was padded or cut to move
-the counts, and the sizes below use the measured figures.
+top, about 118,000 in all. Synthesis gives 50,371 cells a partition with
+``LANES`` = 6 and 5,325 for the top's own logic (r32), within the
+specification's ceiling of 52,000 for the partition, which sign-off holds as
+a goal. Release 1.0 synthesized to 63,848 and 6,677 (r28); the cells that
+synthesis then counted but the layout did not need, and the changes that
+removed them, are under `RTL freeze`_ and in the r32 record. The lane is
+the reason the partition is larger than planned: its eight-sample phase
+arithmetic and six accumulators make one lane about 5,600 cells even at the
+smallest accepted ``LANES``. Nothing was padded or cut to move the counts,
+and the sizes below use the measured figures.
 
 The partition is hardened once and placed four times. Its size is set by
 the parameter ``LANES`` (channel lanes per partition, accepted range 6 to 8),
