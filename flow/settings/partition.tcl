@@ -10,9 +10,10 @@ set kept_registers {*.o_cfg_req_*}
 # Floorplan
 set core_utilization 0.54
 # Cell area added after synthesis by the tree, port and hold buffers and
-# repair: 22% in r16, most of it hold buffers on scan hops that the gated
-# branches' skew caused, so the core is sized for 18% and lands near 54%
-set growth_allowance 0.18
+# repair, over the scan flops' area: 15% in r30, 20.5% in r32 (whose full
+# adder cells and smaller netlist left more to repair and hold), so the core
+# is sized for 22% and lands near 54%
+set growth_allowance 0.22
 set core_aspect [expr {104.0 / 93.0}]
 set core_margin 1.08
 set macro_halo 2.0
