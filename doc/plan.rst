@@ -578,12 +578,22 @@ and the die about 648 by 166 um (3.9:1).
 
 The routed r16 ended at 57.6% utilization, because its cells had grown 22%
 over the synthesized area, mostly in hold buffers on scan hops. With the
-delay cells allowed in hold repair (`Repair margins`_) the growth comes
-nearer 17%, and the core is now sized for 18%:
-(9,234 x 1.18 + 1,919) / 0.54 = 23,733 um2, which the floorplan makes
-145.6 by 162.5 um. The partition's die is 147.7 by 164.7 um (24,333 um2,
-within the 25,500 um2 outline goal), and the top's die follows from it, about
-656 by 168 um (110,000 um2, within 115,000 um2).
+delay cells allowed in hold repair (`Repair margins`_) the growth came
+nearer 17%, and release 1.0 sized the core for 18%: 145.6 by 162.5 um, a
+die of 147.7 by 164.7 um, and 53.5% at the end (r28, r30).
+
+The area recovery after release 1.0 (`RTL freeze`_) took the partition's
+synthesis to 50,371 cells and 7,448 um2 of standard cells, 8,148 um2 with
+the scan flops (r32). Its layout grew 20.5% over that: timing repair
+(6,407 buffers), hold repair (6,287 delay cells) and the clock tree (1,979
+cells) added about what they added in release 1.0 (5,901, 6,843 and 1,976
+in r30), on a smaller base. r32 ended near 55.7% in a core sized for 18%,
+so the core is now sized for 22%:
+(8,148 x 1.22 + 1,919) / 0.54 = 21,963 um2, which the floorplan makes
+139.97 by 156.06 um. The partition's die is 142.13 by 158.22 um
+(22,488 um2, within the 25,500 um2 outline goal), and the top's die
+follows from it, 632.02 by 161.46 um (102,046 um2, 3.91:1, within
+115,000 um2).
 
 RTL freeze
 ----------
