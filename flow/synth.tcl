@@ -52,14 +52,15 @@ foreach pattern $kept_registers {
 synth -top $design_name -flatten -noabc
 opt -purge
 
-# Full adders, most of them in the carry-save trees and the ripple ends of
-# the adders, as the kit's full adder cell instead of three gates each
-# (flow/full_adders.cc)
-plugin -i $::env(BUILD_DIR)/kit/flow_passes.so
-extract_fa -fa
-yosys map_full_adders -cell FAx1_ASAP7_75t_R
-techmap
-opt -purge
+# Full adders as the kit's full adder cell, where the level's settings name
+# it, in place of three gates each (flow/full_adders.cc)
+if {$full_adder_cell ne ""} {
+    plugin -i $::env(BUILD_DIR)/kit/flow_passes.so
+    extract_fa -fa
+    yosys map_full_adders -cell $full_adder_cell
+    techmap
+    opt -purge
+}
 
 # Registers keep the RTL name of the signal they drive, for readable paths
 yosys rename -wire -suffix _reg {t:$_*DFF*}

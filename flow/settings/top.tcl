@@ -6,6 +6,11 @@ set blackboxes [concat $macro_names tracking_partition]
 
 # Synthesis: registers kept apart from equal ones
 set kept_registers {*.west_smp_* *.east_smp_*}
+# No full adder cells in the top. ABC cannot see through them, so it maps
+# each stretch of logic between two of them to the whole period: in r32 the
+# drift filter's path through two adder cells missed setup by 427 ps after
+# global routing.
+set full_adder_cell ""
 
 # Floorplan
 set partition_master tracking_partition
