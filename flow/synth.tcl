@@ -46,10 +46,15 @@ foreach pattern $kept_registers {
     setattr -set keep 1 w:$pattern {%ci1:+$dff,$sdff,$dffe,$sdffe,$sdffce[Q]} {t:$*dff*} %i
 }
 
-# Generic synthesis without ABC. Carry chains get Yosys's Brent-Kung prefix
-# network: Kogge-Stone on every adder cost about 1,000 cells a partition, and
-# ABC's mapping to the period relaxes most of them to ripple chains anyway.
-synth -top $design_name -flatten -noabc
+# Generic synthesis without ABC, with the level's carry network: Yosys's
+# Brent-Kung by default, or the map that the level's settings name.
+# Kogge-Stone on every adder cost the partition about 1,000 cells for no
+# placed slack.
+set adder_args {}
+if {$adder_map ne ""} {
+    set adder_args [list -extra-map $adder_map]
+}
+synth -top $design_name -flatten -noabc {*}$adder_args
 opt -purge
 
 # Full adders as the kit's full adder cell, where the level's settings name

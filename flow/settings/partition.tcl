@@ -4,8 +4,10 @@ set design_name tracking_partition
 set parameters [list LANES $::env(LANES)]
 set blackboxes $macro_names
 
-# Synthesis: registers kept apart from equal ones; full adders as the kit's cell
+# Synthesis: registers kept apart from equal ones; Yosys's Brent-Kung carry
+# networks; full adders as the kit's cell
 set kept_registers {*.o_cfg_req_*}
+set adder_map ""
 set full_adder_cell FAx1_ASAP7_75t_R
 
 # Floorplan

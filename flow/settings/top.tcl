@@ -6,10 +6,13 @@ set blackboxes [concat $macro_names tracking_partition]
 
 # Synthesis: registers kept apart from equal ones
 set kept_registers {*.west_smp_* *.east_smp_*}
-# No full adder cells in the top. ABC cannot see through them, so it maps
-# each stretch of logic between two of them to the whole period: in r32 the
-# drift filter's path through two adder cells missed setup by 427 ps after
-# global routing.
+# Kogge-Stone carry networks and no full adder cells in the top, whose drift
+# filter has the level's longest arithmetic paths. ABC cannot see through an
+# adder cell, so it maps each stretch of logic between two of them to the
+# whole period: in r32 a path through two of them missed setup by 427 ps
+# after global routing. Without the adder cells but with Brent-Kung networks,
+# the drift accumulator's carry chain still missed by 80 ps at placement.
+set adder_map +/choices/kogge-stone.v
 set full_adder_cell ""
 
 # Floorplan
