@@ -45,6 +45,9 @@ r28   top        make signoff, empty folder   flat timing      +4.2      0      
 r29   top        trim at SS and FF, M6 price  route, extract   -1.8      -1.9      -28.3     0        0     die 654.5 x 167.9, partition CTS views
 r30   partition  make signoff, empty folder   sign-off         +9.5      0         +5.4      0        0     10,658 um2 placed, 53.5%
 r30   top        make signoff, branch trim    flat timing      +1.7      0         +5.4      0        0     die 654.5 x 167.9
+r31   partition  two builds, one differs      clock tree       -         -         -         n/a      n/a   optimize_mirroring 25,170/25,171
+r32   partition  area recovery, 50,371 cells  sign-off         +23.9     0         +8.9      0        0     9,821 um2 placed, 55.7%
+r32   top        full adders in the top       ECO (stopped)    -427.3    -10,026.7 +32.6     0        n/a   die 623.4 x 159.3
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
@@ -68,7 +71,8 @@ IR drop <r13_top_grid_ir.rst>`_, `r14: partition with scan
 branches <r25_r27_scan_out_clock_branches.rst>`_, `r28: make signoff of
 the release scripts in an empty folder <r28_clean_signoff.rst>`_. `r29: clock branches trimmed at both
 corners <r29_clock_branch_trim.rst>`_. `r30: make signoff of the two-corner
-clock branch step <r30_clean_signoff.rst>`_. Slack is the flow's final report at r11,
+clock branch step <r30_clean_signoff.rst>`_. `r31: why two builds differed
+<r31_repeatability.rst>`_. `r32: area recovery <r32_area_recovery.rst>`_. Slack is the flow's final report at r11,
 sign-off's at r12, r14 to r17, r21 (partition) and r22, the flow's global
 route report at r18 and r20, the clock tree stage's report at r19, the
 flow's final report at r21 (top), flat timing at r23 to r25 (top) (setup
@@ -78,4 +82,5 @@ experiment on the partition's clock tree views: its slack is the flow's
 global route report, whose FF hold is the flow's own ``scan_out`` bound
 before the ECO stage (its figure is the routed spread of the partitions'
 clock pins: 1.6 ps at SS and 6.8 ps at FF, against 32.8 and 10.5 ps for
-the control).
+the control). r32's top row is the flow's global route report, since the
+top's ECO stage stopped on RSZ-0074 with the design 316 ps short.

@@ -35,33 +35,40 @@ simulation through every chain of both levels, the four-state reset
 simulation and the hand-off. Among sign-off's checks are slack and hold at
 every corner in both modes, electrical limits, clocks, DRC, LVS, static IR
 drop, power, equivalence, gate-level simulation, mutants and coverage. The
-RTL is frozen at commit `b1c46f8`.
+RTL of release 1.0 is frozen at commit `b1c46f8`; the current RTL is frozen at
+`1733e19` (doc/plan.rst).
 
 r28 ran as two invocations of `make signoff` in the same folder, since the
 first was ended by a machine stop during the partition's detailed route;
 the second found every finished stage up to date and began that route
 again. `signoff run --release` then passed on both levels on r28's
-databases (29 and 31 checks), as it had on r27's. Commits after the
-release change the project's own checks (`checks/verdicts.tcl`: shared
-verdict lines, an item that cannot be judged fails), CI and the layout
-picture's file name; those checks were run again on r28's databases and
-gave the same verdicts and figures. Commit `41f8255` then changes one flow
-script, the top's clock branch step (`flow/clock_branches_top.tcl`): it
-prices the outer partitions' M6 crossings as routed and trims the branches
-at SS and FF together (experiment r29,
-[record](runs/r29_clock_branch_trim.rst)). Run r30
-([record](runs/r30_clean_signoff.rst)) signs that commit off: one
-`make signoff` of `41f8255` in an empty folder on a new machine (its
-partition stages built by a first invocation at `1028f50`, whose partition
-inputs are the same) passed all 20 steps, with SIGNOFF PASS for the
-partition (28 checks, setup +9.5 ps, hold +5.4 ps) and the top (30 checks,
-setup +36.7 ps, hold +9.8 ps, `scan_out[0]` +22.1 ps), and flat timing
-passing both modes (setup +1.7 ps at SS on `scan_out[0]`, hold +5.4 ps at
-FF). Its four partition clock pins lie within 0.9 ps at SS and 6.9 ps at
-FF, against 30.2 and 7.7 ps in r28. `runs/signoff.csv` holds r30's
-figures, and `signoff run --release` passed on both levels on r30's
-databases (29 and 31 checks). No new release was declared: release 1.0
-stays `6f9f124`, and the table below is the release run's, r28.
+databases (29 and 31 checks). Commit `41f8255` later changed the top's
+clock branch step (r29, r30: partition clock pins within 0.9 ps at SS and
+6.9 ps at FF, signed off by r30). The table below is still release 1.0's,
+from r28.
+
+**Work after release 1.0: area recovery, not yet released.** The partition
+synthesized to 63,848 cells against the specification's ceiling of 52,000.
+Commits since `8d4089a` recover area in synthesis and in two RTL units
+(each proved equal to release 1.0's RTL at its ports, `make proofs`), make
+the builds repeatable, and add `make area-report`:
+
+- Run r31 ([record](runs/r31_repeatability.rst)) found why two builds of
+  the same scripts differed: OpenROAD's `optimize_mirroring` follows an
+  address-hashed order. It is out of the flow, the stamps hold the thread
+  counts, and two builds in empty folders then hashed the same through
+  global routing (r32).
+- Run r32 ([record](runs/r32_area_recovery.rst)), one `make signoff` of
+  `d0aba0e` in an empty folder, signed off the partition at 50,371
+  synthesized cells (SIGNOFF PASS, 28 checks, setup +23.9 ps, hold +8.9 ps,
+  goal on `synth_cells` met, 28.28 mW against 28.60 in r30). Its top
+  missed setup by 427 ps, because the full adder cells and Brent-Kung carry
+  networks that serve the partition lengthened the drift filter's paths;
+  the top keeps Kogge-Stone and no adder cells (`a0a4570`).
+- The partition's core is sized again for the growth that r32 measured, and
+  the bump feed points for the die that follows are committed
+  (`b0284d3`). Release 1.1 waits for one `make signoff` of these scripts
+  in an empty folder.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -106,16 +113,17 @@ simulation (each seen to fail on a broken copy); the layout targets
 (`make handoff`, in r28); sign-off of both levels and release 1.0
 ([doc/release_notes.rst](doc/release_notes.rst)).
 
-Open: [signoff/pending](signoff/pending) is empty. In release 1.0 (r28)
-the outer partitions are clocked 29 ps before the inner ones at SS, since
-the clock tree stage priced their branches as M5 wire; flat timing passes
-with it. Commit `41f8255` closes that gap at SS (r30, signed off); 6.9 ps
-remain at FF, since trim buffers and the crossing wire scale differently
-from SS to FF, and r30's flat setup margin on `scan_out[0]` is 1.7 ps. The
-same scripts land on one of at least two results (r30's partition equals
-r24's figures, r28's differs by one mirrored cell and what follows). The planned partition size is exceeded by 2.5
-times (within sign-off's size check), and the memories' timing, power and
-IR figures rest on a typical-only model.
+Open: [signoff/pending](signoff/pending) is empty. Release 1.1 (the area
+recovery) is not declared: the current scripts have not yet had their own
+clean `make signoff`, and the top with them has been routed only on r32's
+partition (run r33). In release 1.0 (r28) the outer partitions are clocked
+29 ps before the inner ones at SS; commit `41f8255` closes that gap at SS
+(r30), and 6.9 ps remain at FF, since trim buffers and the crossing wire
+scale differently from SS to FF. The ECO stages' cell counts of two builds
+in empty folders have not been compared yet (r31, r32). The partition is
+about twice its planned size at 50,371 cells (within the specification's
+52,000), since each lane is about 5,600 cells, and the memories' timing,
+power and IR figures rest on a typical-only model.
 
 Sign-off is the machine's `signoff` command. Where this README or runs/ give
 a figure from the project's own scripts, the run record says which.
@@ -124,8 +132,9 @@ a figure from the project's own scripts, the run record says which.
 
 The project needs the machine's `signoff` command (version 1.6d), which is
 its sign-off, and Yosys (with read_slang), OpenROAD, OpenSTA, Verilator,
-Icarus Verilog 13, KLayout with its Python module, ImageMagick and Python 3
-with NumPy. The ASAP7 platform is read from `$FLOW_HOME` and never copied
+Icarus Verilog 13, KLayout with its Python module, ImageMagick, Python 3
+with NumPy, and g++ with `yosys-config`, which build the flow's own Yosys
+pass (`flow/full_adders.cc`). The ASAP7 platform is read from `$FLOW_HOME` and never copied
 into the repository.
 
 ## Use
@@ -133,6 +142,9 @@ into the repository.
     make final-partition views-final-partition final-top   # both levels to GDS
     make signoff            # rebuild, sign off both levels, run every own check
     make handoff            # GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+    make -j4 area-report    # cells and area by unit, growth to the routed database
+    make proofs             # changed units against release 1.0's RTL
+    make digests-partition  # a hash of each stage's result, to compare builds
     make ci                 # what CI runs (also .ci/run)
     python3 model/make_cases.py   # regenerate tests/cases from the model
 
