@@ -244,3 +244,25 @@ scratch around them. The test build r20 passed every station check of the
 top at global routing. On the routed top r17, every crossing is straight
 and direct; 119 of the 508 crossings step around the channel's supply
 stacks within the plan, and 46 run about 3 um on M2.
+
+The area recovery after release 1.0 left the stations, their flops and the
+pins as they were, and made the partition 139.97 by 156.06 um (r32). On
+r32's routed partition inside r33's routed top, every station check and
+every crossing check passes: 508 crossings, all straight and direct, 35 of
+them with steps on M3 (at most 0.29 um of 1.0). The partition's stations
+lie 1.2 to 6.3 um from the spine edge:
+
+====================== ============================ ==============
+Station                Distance from the spine edge Centre (x, y)
+====================== ============================ ==============
+sample A               1.2 to 6.3 um                135.4, 11.7 um
+sample B               2.1 to 6.3 um                134.6, 14.8 um
+correction A           2.0 to 6.3 um                134.7, 85.9 um
+correction B           2.0 to 6.3 um                134.7, 86.5 um
+residual output        1.5 to 6.3 um                135.4, 100.2 um
+residual forward       2.0 to 6.3 um                134.6, 105.2 um
+records output         1.7 to 5.9 um                135.3, 69.0 um
+records skid           2.0 to 6.3 um                134.7, 32.6 um
+configuration forward  2.0 to 6.3 um                134.6, 133.4 um
+configuration response 2.1 to 6.3 um                134.6, 125.5 um
+====================== ============================ ==============
