@@ -48,6 +48,7 @@ r30   top        make signoff, branch trim    flat timing      +1.7      0      
 r31   partition  two builds, one differs      clock tree       -         -         -         n/a      n/a   optimize_mirroring 25,170/25,171
 r32   partition  area recovery, 50,371 cells  sign-off         +23.9     0         +8.9      0        0     9,821 um2 placed, 55.7%
 r32   top        full adders in the top       ECO (stopped)    -427.3    -10,026.7 +32.6     0        n/a   die 623.4 x 159.3
+r33   top        Kogge-Stone, no adder cells  flat timing      +23.7     0         +9.2      0        0     die 623.4 x 159.3, r32 inside
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
@@ -72,7 +73,8 @@ branches <r25_r27_scan_out_clock_branches.rst>`_, `r28: make signoff of
 the release scripts in an empty folder <r28_clean_signoff.rst>`_. `r29: clock branches trimmed at both
 corners <r29_clock_branch_trim.rst>`_. `r30: make signoff of the two-corner
 clock branch step <r30_clean_signoff.rst>`_. `r31: why two builds differed
-<r31_repeatability.rst>`_. `r32: area recovery <r32_area_recovery.rst>`_. Slack is the flow's final report at r11,
+<r31_repeatability.rst>`_. `r32: area recovery <r32_area_recovery.rst>`_. `r33: the top's
+synthesis settings on r32's partition <r33_top_on_r32.rst>`_. Slack is the flow's final report at r11,
 sign-off's at r12, r14 to r17, r21 (partition) and r22, the flow's global
 route report at r18 and r20, the clock tree stage's report at r19, the
 flow's final report at r21 (top), flat timing at r23 to r25 (top) (setup
@@ -83,4 +85,5 @@ global route report, whose FF hold is the flow's own ``scan_out`` bound
 before the ECO stage (its figure is the routed spread of the partitions'
 clock pins: 1.6 ps at SS and 6.8 ps at FF, against 32.8 and 10.5 ps for
 the control). r32's top row is the flow's global route report, since the
-top's ECO stage stopped on RSZ-0074 with the design 316 ps short.
+top's ECO stage stopped on RSZ-0074 with the design 316 ps short; r33's is
+flat timing over both modes.
