@@ -65,10 +65,17 @@ the builds repeatable, and add `make area-report`:
   missed setup by 427 ps, because the full adder cells and Brent-Kung carry
   networks that serve the partition lengthened the drift filter's paths;
   the top keeps Kogge-Stone and no adder cells (`a0a4570`).
+- Run r33 ([record](runs/r33_top_on_r32.rst)) took the top with these
+  settings to GDS on r32's partition: flat timing passes both modes (setup
+  +23.7 ps at SS, hold +9.2 ps at FF), and the top's sign-off passes 28
+  checks, all but the three tied to its die's bump file and recorded
+  figures (the scratch die is r32's). Power 115.8 mW (r30: 117.1); 207,509
+  cells over both levels (r30: 246,133).
 - The partition's core is sized again for the growth that r32 measured, and
   the bump feed points for the die that follows are committed
   (`b0284d3`). Release 1.1 waits for one `make signoff` of these scripts
-  in an empty folder.
+  (`68111fd`) in an empty folder, run r34, which was started at the end of
+  this work and has no result yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
