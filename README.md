@@ -74,8 +74,7 @@ the builds repeatable, and add `make area-report`:
 - The partition's core is sized again for the growth that r32 measured, and
   the bump feed points for the die that follows are committed
   (`b0284d3`). Release 1.1 waits for one `make signoff` of these scripts
-  (`68111fd`) in an empty folder, run r34, which was started at the end of
-  this work and has no result yet.
+  (`68111fd`) in an empty folder (run r34, not finished).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
