@@ -67,10 +67,28 @@ the same in every run. It recovered about 2% of wire length (HPWL
 stages now hold the stage's thread count, so a change of ``THREADS`` or
 ``ROUTE_THREADS`` reruns the stage.
 
-Not yet shown
--------------
+Two builds after the fix
+------------------------
 
-Two builds of the scripts after the fix, in empty folders under
-``make signoff``'s load, identical through global routing and equal in the
-ECO's cell counts. That comparison needs two detailed routes of about 25 GB
-each, one after the other.
+r32 (``make signoff`` of ``d0aba0e`` in an empty folder) and a second
+build of the same commit in another empty folder, started beside it as
+``make signoff`` starts (``make -j2 global-route-partition synth-top``),
+then routed and taken through the ECO while r32's top stages ran. Every
+stage hashed the same (``make digests-partition``), and the ECOs changed
+the same cells:
+
+.. code-block:: text
+
+   stage         both builds
+   synth         0a8855b93fbb
+   floorplan     8f28c9abe76f
+   pdn           fc5521b1e0da
+   global_place  01d7b63d4564
+   place         5bf5d5ecb31c
+   cts           b0300f8874a9
+   global_route  b6dab4722d0d
+   route         9018734fa10c
+   eco           2696b4e40110
+   eco: 83 cells new, moved or resized; 166 nets routed again (both)
+
+The top's synthesis of both builds hashed the same too (``a312fc535b7c``).

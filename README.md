@@ -56,8 +56,8 @@ the builds repeatable, and add `make area-report`:
 - Run r31 ([record](runs/r31_repeatability.rst)) found why two builds of
   the same scripts differed: OpenROAD's `optimize_mirroring` follows an
   address-hashed order. It is out of the flow, the stamps hold the thread
-  counts, and two builds in empty folders then hashed the same through
-  global routing (r32).
+  counts, and two builds in empty folders then hashed the same at every
+  stage through the ECO, which changed the same 83 cells in both (r32).
 - Run r32 ([record](runs/r32_area_recovery.rst)), one `make signoff` of
   `d0aba0e` in an empty folder, signed off the partition at 50,371
   synthesized cells (SIGNOFF PASS, 28 checks, setup +23.9 ps, hold +8.9 ps,
@@ -125,8 +125,7 @@ clean `make signoff`, and the top with them has been routed only on r32's
 partition (run r33). In release 1.0 (r28) the outer partitions are clocked
 29 ps before the inner ones at SS; commit `41f8255` closes that gap at SS
 (r30), and 6.9 ps remain at FF, since trim buffers and the crossing wire
-scale differently from SS to FF. The ECO stages' cell counts of two builds
-in empty folders have not been compared yet (r31, r32). The partition is
+scale differently from SS to FF. The partition is
 about twice its planned size at 50,371 cells (within the specification's
 52,000), since each lane is about 5,600 cells, and the memories' timing,
 power and IR figures rest on a typical-only model.
