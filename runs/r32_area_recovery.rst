@@ -140,8 +140,9 @@ Growth from synthesis to the routed database (``make area-report``,
    ports, ties, scan, clones      685         62.9     742         68.8
    logic total                  75399      10658.4   65779       9820.6
 
-The second build hashed the same as r32 at every stage through global
-routing (``make digests-partition``), under the same load:
+The second build hashed the same as r32 at every stage through the ECO
+(``make digests-partition``; the route and ECO hashes are in the r31
+record), under the same load:
 
 .. code-block:: text
 
