@@ -249,8 +249,10 @@ The area recovery after release 1.0 left the stations, their flops and the
 pins as they were, and made the partition 139.97 by 156.06 um (r32). On
 r32's routed partition inside r33's routed top, every station check and
 every crossing check passes: 508 crossings, all straight and direct, 35 of
-them with steps on M3 (at most 0.29 um of 1.0). The partition's stations
-lie 1.2 to 6.3 um from the spine edge:
+them with steps on M3 (at most 0.29 um of 1.0). The signed-off run r34,
+on the same outline, passes the same checks, with 16 crossings stepping on
+M2 or M3 (at most 0.29 um). The partition's stations lie 1.2 to 6.3 um
+from the spine edge (r32):
 
 ====================== ============================ ==============
 Station                Distance from the spine edge Centre (x, y)

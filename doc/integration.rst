@@ -26,34 +26,32 @@ after ``clk``.
 Inside the block the top's tree is balanced to the partitions' trees at SS
 and at FF, and ``clk_axi``'s registers to ``clk``'s at both corners.
 Flat timing (``make flat-timing``) reports the insertion delay of ``clk``
-from the port to every register of both levels. For r28:
+from the port to every register of both levels. For r34, the run that
+signs off release 1.1:
 
 ============== ================= ================= ==========
 Registers      SS mean, ps       FF mean, ps       Clock pin
                                                    SS / FF, ps
 ============== ================= ================= ==========
-top            577 (555 to 595)  348 (326 to 365)
-u_partition_0  553 (504 to 620)  338 (298 to 389)  181 / 112
-u_partition_1  587 (538 to 656)  347 (307 to 398)  210 / 119
-u_partition_2  586 (537 to 654)  346 (306 to 397)  209 / 118
-u_partition_3  552 (503 to 619)  337 (298 to 389)  180 / 111
-all            570 (503 to 656)  342 (298 to 398)
+top            561 (543 to 576)  333 (316 to 350)
+u_partition_0  575 (540 to 634)  343 (314 to 386)  220 / 129
+u_partition_1  576 (541 to 635)  339 (310 to 381)  222 / 124
+u_partition_2  574 (540 to 634)  338 (308 to 379)  221 / 123
+u_partition_3  574 (539 to 634)  343 (313 to 385)  220 / 128
+all            574 (539 to 635)  340 (308 to 386)
 ============== ================= ================= ==========
 
 The ranges are the earliest and latest register, and a partition's clock
-pin is read at its first load inside. The outer partitions' clock pins are
-reached 29 ps before the inner ones' at SS and 7 ps before at FF. Their
-branches cross the inner partitions straight on M6, and are faster than the
-clock tree stage's estimate, to which the inner branches were trimmed.
-From commit ``41f8255`` the clock tree stage prices those crossings as
-routed and trims at SS and FF together: in its signed-off run r30 the four
-clock pins lie within 0.9 ps at SS and 6.9 ps at FF (outer pins later at
-FF). The views and figures of this document are release 1.0's, from r28. The
-chip sees only the ports, so this skew is the block's own, and flat timing
-covers it in both modes (func: setup +4.2 ps at SS, hold +6.1 ps at FF;
-scan shift: hold +8.3 ps at FF). Sign-off's mean arrival of ``clk_axi`` at
-its port registers is 329.0 ps at FF against 325.6 ps for ``clk`` (547.2
-and 537.5 ps at SS).
+pin is read at its first load inside. The branches to the outer partitions
+cross the inner ones straight on M6. The clock tree stage prices those
+crossings as routed and trims the branches at SS and FF together, so the
+four clock pins lie within 2.0 ps of each other at SS and 5.7 ps at FF
+(outer pins later at FF), since the trim buffers and the crossing wire
+scale differently between the corners. The chip sees only the ports, so
+this skew is the block's own, and flat timing covers it in both modes
+(func: setup +8.1 ps at SS, hold +9.0 ps at FF; scan shift: hold +9.0 ps
+at FF). Sign-off's mean arrival of ``clk_axi`` at its port registers is
+318.9 ps at FF against 311.6 ps for ``clk`` (538.8 and 521.5 ps at SS).
 
 In scan shift both clocks run at 100 MHz.
 
@@ -109,10 +107,10 @@ over every M9 strap of its rail. The feed points that sign-off uses are
 generated from the grid into ``signoff/tracking_engine.bumps.toml``.
 
 The static IR drop budget is 3% per rail, shared as 0.5% inside a partition
-and 2.5% in the top, with 2.5 mW taken for each of the 12 memories. r28
-measured 0.37% (VDD) and 0.39% (VSS) in the partition and 1.21% (VDD) and
-0.86% (VSS) in the top. The drops add, so the chip may add at most
-3% - 1.21% - 0.37% = 1.42% on VDD and 3% - 0.86% - 0.39% = 1.75% on VSS
+and 2.5% in the top, with 2.5 mW taken for each of the 12 memories. r34
+measured 0.41% (VDD) and 0.35% (VSS) in the partition and 1.31% (VDD) and
+0.85% (VSS) in the top. The drops add, so the chip may add at most
+3% - 1.31% - 0.41% = 1.28% on VDD and 3% - 0.85% - 0.35% = 1.80% on VSS
 up to the bumps. The memories' Liberty has a typical
 view only, so these figures are estimates.
 
@@ -158,10 +156,12 @@ every port in scan shift            either    5 ns in and out
 
 Budgets count from the mean clock arrival at the block's registers. The
 block's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
-4 fF on each output. Sign-off of r28 met every budget with 11.6 ps of
-setup and 9.3 ps of hold slack or more, at all three corners, and flat
-timing of r28, whose reference for the ports is the mean over every
-register of both levels, met them with 4.2 ps and 6.1 ps. The partition's own
+4 fF on each output. Sign-off of r34 met every budget with 24.1 ps of
+setup and 9.0 ps of hold slack or more, at all three corners, and flat
+timing of r34, whose reference for the ports is the mean over every
+register of both levels, met them with 8.1 ps and 9.0 ps. The worst port
+in both is ``scan_out[3]``, whose delay cell takes part of its functional
+setup budget. The partition's own
 budgets, which compose across its four placements, are in the plan and in
 the hand-off's budget table.
 
@@ -173,7 +173,7 @@ Views
 bump feed points are the one generated file that is committed
 (``signoff/tracking_engine.bumps.toml``), and sign-off's ``rebuilt`` check
 compares it with the copy that ``make bumps-top`` builds. The views below
-were last collected by r28's ``make signoff`` (commit ``b7fdfb5``).
+were last collected by r34's ``make signoff`` (commit ``68111fd``).
 
 =============================== ===================================== =================
 View                            File                                  Made by

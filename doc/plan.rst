@@ -24,14 +24,15 @@ Level     Module                 Instances                                     C
 ========= ====================== ============================================= ================= ========
 partition ``tracking_partition`` ``u_partition_0`` to ``u_partition_3``, west  about 50,400      3
                                  to east
-top       ``tracking_engine``    one                                           about 5,300 own   none
+top       ``tracking_engine``    one                                           about 6,100 own   none
 ========= ====================== ============================================= ================= ========
 
 The statement of work estimates 26,000 cells a partition and 14,000 for the
 top, about 118,000 in all. Synthesis gives 50,371 cells a partition with
-``LANES`` = 6 and 5,325 for the top's own logic (r32), within the
+``LANES`` = 6 and 6,066 for the top's own logic (r34), within the
 specification's ceiling of 52,000 for the partition, which sign-off holds as
-a goal. Release 1.0 synthesized to 63,848 and 6,677 (r28); the cells that
+a goal. Sign-off counts 207,509 cells over both levels (r34), about 1.8
+times the estimate. Release 1.0 synthesized to 63,848 and 6,677 (r28); the cells that
 synthesis then counted but the layout did not need, and the changes that
 removed them, are under `RTL freeze`_ and in the r32 record. The lane is
 the reason the partition is larger than planned: its eight-sample phase
@@ -372,8 +373,9 @@ clock tree stage now prices each crossing from r28's extracted figures
 (13.1 Ohm and 0.107 fF a micron) after every estimate and trims at both
 corners, which left the routed pins within 1.6 ps at SS and 6.8 ps at FF
 in an experiment on the partition's clock tree views (r29), and within
-0.9 ps at SS and 6.9 ps at FF in flat timing of the signed-off run r30,
-where the outer pins are the later ones at FF. A crossing is
+0.9 ps at SS and 6.9 ps at FF in flat timing of the signed-off run r30
+and within 2.0 ps at SS and 5.7 ps at FF in r34, where the outer pins are
+the later ones at FF. A crossing is
 mostly wire and a trim buffer is all cell, and the two scale differently
 from SS to FF, so buffers alone cannot bring both corners to zero.
 
@@ -593,7 +595,7 @@ so the core is now sized for 22%:
 139.97 by 156.06 um. The partition's die is 142.13 by 158.22 um
 (22,488 um2, within the 25,500 um2 outline goal), and the top's die
 follows from it, 632.02 by 161.46 um (102,046 um2, 3.91:1, within
-115,000 um2).
+115,000 um2). Built this way, r34 ended at 54.1% utilization.
 
 RTL freeze
 ----------

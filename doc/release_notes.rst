@@ -1,6 +1,127 @@
 Carrier tracking engine: release notes
 ======================================
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit that adds this section. Its RTL, constraints and scripts
+are those of commit ``68111fd``; the commits between change only
+documents, run records and the recorded figures. It is signed off by run
+r34 (``runs/r34_clean_signoff.rst``): ``make signoff`` of ``68111fd`` in a
+clean checkout with an empty build folder gave SIGNOFF PASS for
+``tracking_partition`` (28 checks) and ``tracking_engine`` (30 checks),
+recorded in ``runs/signoff.csv``, and passed every one of the project's own
+checks. r34 ran as two invocations in the same folder, since a machine stop
+ended the first after the partition had reached GDS; the second reran the
+top from its clock tree stage. ``signoff run --release`` then passed on
+both levels on r34's databases (``tracking_partition``: 29
+checks, ``tracking_engine``: 31), and ``signoff/pending`` is empty.
+
+The function, the ports, the registers, the record formats, the clocks and
+every target are those of release 1.0. The bench and its cases are
+unchanged.
+
+What changed against 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Area. Synthesis picks the adder architecture by level: Brent-Kung carry
+networks in the partition, whose adders have slack, and Kogge-Stone in the
+top, where the drift filter's paths need it. The partition's full adders
+are mapped to the kit's ``FAx1`` cell by the flow's own Yosys pass
+(``flow/full_adders.cc``), which picks each adder's input polarity to
+absorb inverters. ABC's fanout buffers are removed after mapping, and ABC
+maps twice. In the RTL, the code buffer's slot B and the correlator's dump
+registers hold their words inverted, which removes the inverters between
+those flops. Both units are proved equal to release 1.0's RTL at their
+ports (``make proofs``, with a broken copy that must fail,
+``make proofs-fault``). The RTL freeze moved from ``b1c46f8`` to
+``1733e19``. Sign-off now holds the partition's synthesized cells to the
+specification's 52,000 as a goal.
+
+Outline. The partition's core is sized with a growth allowance of 22%
+from synthesis to the routed database, against the 20.5% that r32
+measured, and the top's die follows.
+The bump feed points for the new die are regenerated and committed.
+
+Clock. The top's clock branch step of ``41f8255`` prices the branches that
+cross the inner partitions as routed on M6 and trims them at SS and FF
+together. The four partition clock pins now lie within 2.0 ps at SS and
+5.7 ps at FF (1.0: 30.2 and 7.7 ps).
+
+Flow. ``optimize_mirroring`` is out of the placement and clock tree
+stages, since its result followed an address-dependent order, and the
+thread counts are part of every stage's stamp. Two builds in empty folders
+then matched by hash at every stage through the ECO (runs r31 and r32).
+``make signoff`` runs flat timing after both sign-off runs, so that its
+comparison with each level alone always has both reports. ``make
+area-report`` gives cells and area by unit and the growth by class.
+
+=============================== ===================== =====================
+Figure                          1.0 (r28)             1.1 (r34)
+=============================== ===================== =====================
+partition synthesized cells     63,848                50,371
+partition logic cells placed    75,370                65,635
+partition cell area, routed     10,655 um2            9,818 um2
+partition die                   147.74 x 164.70 um    142.13 x 158.22 um
+partition utilization           53.5%                 54.1%
+top synthesized cells           6,677                 6,066
+top die                         654.48 x 167.94 um    632.02 x 161.46 um
+                                (3.90:1)              (3.91:1)
+cells over both levels          246,133               207,509
+partition sign-off              setup +5.9, hold +6.1 setup +11.5, hold
+                                ps                    +9.3 ps
+top sign-off                    setup +11.6, hold     setup +24.1, hold
+                                +9.3 ps               +9.0 ps
+flat timing                     setup +4.2 ps (SS),   setup +8.1 ps (SS),
+                                hold +6.1 ps (FF)     hold +9.0 ps (FF)
+partition clock pin spread      30.2 / 7.7 ps         2.0 / 5.7 ps (SS / FF)
+static IR drop                  partition 0.39%;      partition 0.41%;
+                                top 1.21% / 0.86%     top 1.31% / 0.85%
+power, partition (TT)           28.60 mW (r30)        28.26 mW
+power, top (TT)                 117.1 mW              115.7 mW
+SLVT over the die               4.3%                  6.4%
+=============================== ===================== =====================
+
+Power is sign-off's figure at TT with the activity of the bench's workload
+run, the same run for both releases. Of the partition's 28.26 mW, the
+three memories take 18.65 mW in both releases, as their typical-only model
+and the 2.5 mW a memory that the specification takes state, so the logic's
+share fell from 9.95 mW (r30) to 9.61 mW.
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The same as release 1.0 below, with the RTL frozen at ``1733e19``, the
+proofs (``checks/unit_equiv.tcl``, ``checks/proofs.mk``), the area report
+(``checks/area_*.tcl``, ``checks/area_report.mk``) and the flow's Yosys
+pass (``flow/full_adders.cc``, built by ``yosys-config`` into the build
+folder). The hand-off views were built by r34's ``make signoff``.
+
+Known limitations and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The memories have a typical Liberty view only, used at every corner with
+  10% derates, and no layout: every figure through a memory is an
+  estimate, and they are black boxes in DRC and LVS.
+- The design holds about 1.8 times the cells that the statement of work
+  estimates (207,509 against about 118,000), because one lane is about
+  5,600 cells at the smallest accepted ``LANES``. The partition's
+  synthesized cells are within the specification's 52,000.
+- The growth from synthesis to the routed database was not reduced: hold
+  buffers and delay cells are about 6,300 a partition (r32), 2,330 of them
+  on scan inputs, where a scan order by clock arrival or smaller hold
+  margins would be the next step.
+- The FFT engine's point registers keep the inverters between their flops
+  (896 in r32's area report).
+- Power is sign-off's estimate at TT with the workload's activity. No
+  dynamic IR drop, electromigration, signal-integrity or ATPG run was made.
+- The partition clock pins differ by 5.7 ps at FF (outer pins later),
+  since the trim buffers and the crossing wire scale differently from SS
+  to FF. Flat timing passes with this skew.
+- The delay cell on each ``scan_out`` that gives the shift-mode hold
+  margin takes from that output's functional setup budget: the worst port
+  is ``scan_out[3]`` at +24.1 ps in sign-off and +8.1 ps in flat timing.
+
 Release 1.0
 -----------
 

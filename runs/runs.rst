@@ -49,6 +49,8 @@ r31   partition  two builds, one differs      clock tree       -         -      
 r32   partition  area recovery, 50,371 cells  sign-off         +23.9     0         +8.9      0        0     9,821 um2 placed, 55.7%
 r32   top        full adders in the top       ECO (stopped)    -427.3    -10,026.7 +32.6     0        n/a   die 623.4 x 159.3
 r33   top        Kogge-Stone, no adder cells  flat timing      +23.7     0         +9.2      0        0     die 623.4 x 159.3, r32 inside
+r34   partition  make signoff, empty folder   sign-off         +11.5     0         +9.3      0        0     9,818 um2 placed, 54.1%
+r34   top        make signoff, release 1.1    flat timing      +8.1      0         +9.0      0        0     die 632.0 x 161.5
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
@@ -74,12 +76,13 @@ the release scripts in an empty folder <r28_clean_signoff.rst>`_. `r29: clock br
 corners <r29_clock_branch_trim.rst>`_. `r30: make signoff of the two-corner
 clock branch step <r30_clean_signoff.rst>`_. `r31: why two builds differed
 <r31_repeatability.rst>`_. `r32: area recovery <r32_area_recovery.rst>`_. `r33: the top's
-synthesis settings on r32's partition <r33_top_on_r32.rst>`_. Slack is the flow's final report at r11,
+synthesis settings on r32's partition <r33_top_on_r32.rst>`_. `r34: make signoff of the
+area recovery, release 1.1 <r34_clean_signoff.rst>`_. Slack is the flow's final report at r11,
 sign-off's at r12, r14 to r17, r21 (partition) and r22, the flow's global
 route report at r18 and r20, the clock tree stage's report at r19, the
 flow's final report at r21 (top), flat timing at r23 to r25 (top) (setup
 at SS in func, hold at FF in scan_shift), and flat timing over both modes
-at r27, r28 and r30 (top). The partition rows of r28 and r30 are sign-off's. r29 is an
+at r27, r28, r30 and r34 (top). The partition rows of r28, r30, r32 and r34 are sign-off's. r29 is an
 experiment on the partition's clock tree views: its slack is the flow's
 global route report, whose FF hold is the flow's own ``scan_out`` bound
 before the ECO stage (its figure is the routed spread of the partitions'
