@@ -4,7 +4,7 @@ Carrier tracking engine: release notes
 Release 1.1
 -----------
 
-Release 1.1 is the commit that adds this section. Its RTL, constraints and scripts
+Release 1.1 is commit ``e5108f8``. Its RTL, constraints and scripts
 are those of commit ``68111fd``; the commits between change only
 documents, run records and the recorded figures. It is signed off by run
 r34 (``runs/r34_clean_signoff.rst``): ``make signoff`` of ``68111fd`` in a

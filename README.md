@@ -21,7 +21,7 @@ in [doc/integration.rst](doc/integration.rst). Runs and their records are in
 
 ## Status
 
-**Release 1.1** is the commit that adds its section to the release notes, whose RTL, constraints and
+**Release 1.1** is commit `e5108f8`, whose RTL, constraints and
 scripts are those of commit `68111fd` (the commits between change only
 documents, run records and the recorded figures). Both levels are **signed
 off** by run r34 ([record](runs/r34_clean_signoff.rst)): one `make signoff`
