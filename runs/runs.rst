@@ -51,6 +51,7 @@ r32   top        full adders in the top       ECO (stopped)    -427.3    -10,026
 r33   top        Kogge-Stone, no adder cells  flat timing      +23.7     0         +9.2      0        0     die 623.4 x 159.3, r32 inside
 r34   partition  make signoff, empty folder   sign-off         +11.5     0         +9.3      0        0     9,818 um2 placed, 54.1%
 r34   top        make signoff, release 1.1    flat timing      +8.1      0         +9.0      0        0     die 632.0 x 161.5
+r35   both       hold margins 8/4, ECO 4      flat timing      +4.8      0         +0.9      0        0     9,599 um2 placed, 53.1%
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
@@ -77,12 +78,13 @@ corners <r29_clock_branch_trim.rst>`_. `r30: make signoff of the two-corner
 clock branch step <r30_clean_signoff.rst>`_. `r31: why two builds differed
 <r31_repeatability.rst>`_. `r32: area recovery <r32_area_recovery.rst>`_. `r33: the top's
 synthesis settings on r32's partition <r33_top_on_r32.rst>`_. `r34: make signoff of the
-area recovery, release 1.1 <r34_clean_signoff.rst>`_. Slack is the flow's final report at r11,
+area recovery, release 1.1 <r34_clean_signoff.rst>`_. `r35: hold margins from the
+extracted result <r35_hold_margins.rst>`_. Slack is the flow's final report at r11,
 sign-off's at r12, r14 to r17, r21 (partition) and r22, the flow's global
 route report at r18 and r20, the clock tree stage's report at r19, the
 flow's final report at r21 (top), flat timing at r23 to r25 (top) (setup
 at SS in func, hold at FF in scan_shift), and flat timing over both modes
-at r27, r28, r30 and r34 (top). The partition rows of r28, r30, r32 and r34 are sign-off's. r29 is an
+at r27, r28, r30, r34 and r35 (top). The partition rows of r28, r30, r32 and r34 are sign-off's. r29 is an
 experiment on the partition's clock tree views: its slack is the flow's
 global route report, whose FF hold is the flow's own ``scan_out`` bound
 before the ECO stage (its figure is the routed spread of the partitions'

@@ -110,8 +110,13 @@ releases 1.0 and 1.1 ([doc/release_notes.rst](doc/release_notes.rst)).
 Open: [signoff/pending](signoff/pending) is empty. The partition is still
 about twice its planned size (each lane about 5,600 cells), and the whole
 design about 1.8 times the statement of work's estimate. Of the growth from
-synthesis to the routed database, the hold buffers and delay cells (6,287
-a partition in r32, 2,330 of them ending on scan inputs) were not reduced.
+synthesis to the routed database, the hold buffers and delay cells (6,244
+a partition in r34) were not reduced in release 1.1. Run r35
+([record](runs/r35_hold_margins.rst)) cut the hold margins to the error
+that it measured between the estimates and extraction, and removed 2,125
+delay cells a partition (2.2% of its routed logic area) with flat timing
+met in both modes, but left only 0.9 ps of hold and 4.8 ps of setup; those
+margins are not in the released scripts.
 The memories' timing, power and IR figures rest on a typical-only model.
 
 Sign-off is the machine's `signoff` command. Where this README or runs/ give
