@@ -129,3 +129,6 @@ against +11.5 ps in r34 (the detailed route and the ECO differ from r34's
 once the netlist differs). These margins are not in the released scripts.
 Taking them in needs a margin at the ECO that allows for its own rerouting
 (about 3 ps here), and a full ``make signoff`` of its own.
+
+.. image:: ../doc/images/top_r35_gds.png
+   :alt: r35's die with its partitions merged in, M3 and M4 only
