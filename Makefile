@@ -140,8 +140,10 @@ $(BUILD_DIR)/partition/views_place/tracking_partition_%.lib: $(BUILD_DIR)/partit
 	$(call run,partition,views_$*,VIEW_CORNER=$* $(OPENROAD_RUN) flow/views_partition.tcl)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-# Global placement sources the station script
-$(foreach level,$(LEVELS),$(eval $(BUILD_DIR)/$(level)/global_place.stamp: flow/stations.tcl))
+# Global placement sources the station and spare scripts; the gate reads the spares' name pattern
+$(foreach level,$(LEVELS),$(eval $(BUILD_DIR)/$(level)/global_place.stamp: flow/stations.tcl flow/station_box.tcl \
+    flow/spares.tcl flow/spare_plan.tcl))
+$(foreach level,$(LEVELS),$(eval $(BUILD_DIR)/$(level)/check.stamp: flow/spare_plan.tcl))
 
 .PHONY: views-partition place synth clean FORCE
 views-partition: $(PARTITION_VIEWS)

@@ -16,7 +16,8 @@ ci: lock cases-check
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-groups
 
 ci-groups: early-partition function-top function-partition check-partition floorplan-targets \
-    floorplan-targets-fault scan-chains-placed early-top reset-four-state proofs proofs-fault
+    floorplan-targets-fault scan-chains-placed spare-report-placed spare-report-fault check-fault \
+    early-top reset-four-state proofs proofs-fault
 
 lock:
 	$(SIGNOFF) lock

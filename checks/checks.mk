@@ -65,3 +65,64 @@ bus-plan-fault:
 	@for item in station/configuration crossings/direct crossings/layers; do \
 	    grep -q "^FAIL $$item:" $(LAYOUT_OUT)/faults/bus_top_check.log || { echo "no failure of $$item on the broken top"; exit 1; }; done
 	@echo "bus plan check fails on the broken partition and top, as it must"
+
+# Spare groups against the plan (doc/plan.rst, Spare cells), on the routed
+# databases, on the placed partition (CI), and on a placed copy with one
+# group removed, which must fail
+SPARE_OUT := $(BUILD_DIR)/checks/spares
+SPARE_FAULT_GROUP ?= spare_g010
+
+.PHONY: spare-report spare-report-partition spare-report-top spare-report-placed spare-report-fault check-fault
+
+# Both levels are reported even when the first fails
+spare-report:
+	@mkdir -p $(SPARE_OUT)
+	@status=0; \
+	$(MAKE) --no-print-directory spare-report-partition || status=1; \
+	$(MAKE) --no-print-directory spare-report-top || status=1; \
+	exit $$status
+
+spare-report-partition:
+	@mkdir -p $(SPARE_OUT)
+	LEVEL=partition DB=$(PARTITION_DB) RECORD=$(BUILD_DIR)/partition/spares.txt REPORT=$(SPARE_OUT)/partition.txt \
+	    $(OPENROAD_RUN) checks/spares.tcl
+
+spare-report-top:
+	@mkdir -p $(SPARE_OUT)
+	LEVEL=top DB=$(TOP_DB) RECORD=$(BUILD_DIR)/top/spares.txt REPORT=$(SPARE_OUT)/top.txt \
+	    $(OPENROAD_RUN) checks/spares.tcl
+
+spare-report-placed: $(BUILD_DIR)/partition/global_place.odb
+	@mkdir -p $(SPARE_OUT)
+	LEVEL=partition DB=$< RECORD=$(BUILD_DIR)/partition/spares.txt REPORT=$(SPARE_OUT)/partition_placed.txt \
+	    $(OPENROAD_RUN) checks/spares.tcl
+
+spare-report-fault: $(BUILD_DIR)/partition/global_place.odb
+	@mkdir -p $(SPARE_OUT)/faults
+	DB=$< OUT=$(SPARE_OUT)/faults/partition.odb GROUP=$(SPARE_FAULT_GROUP) \
+	    $(OPENROAD_RUN) checks/faults/remove_spare_group.tcl > $(SPARE_OUT)/faults/remove.log 2>&1
+	@if LEVEL=partition DB=$(SPARE_OUT)/faults/partition.odb RECORD=$(BUILD_DIR)/partition/spares.txt \
+	    REPORT=$(SPARE_OUT)/faults/partition.txt \
+	    $(OPENROAD_RUN) checks/spares.tcl > $(SPARE_OUT)/faults/check.log 2>&1; then \
+	    echo "spare check passed a partition without $(SPARE_FAULT_GROUP)"; exit 1; fi
+	@for item in groups_recorded groups_complete groups_unmoved; do \
+	    grep -q "^FAIL $$item:" $(SPARE_OUT)/faults/check.log || { echo "no failure of $$item without $(SPARE_FAULT_GROUP)"; exit 1; }; done
+	@echo "spare check fails on the partition without $(SPARE_FAULT_GROUP), as it must"
+
+# The gate after global placement on a copy of the placed partition with one
+# ordinary register's clock cut: it must list that pin as the one unclocked
+# register pin, while the spare flops' tied clock pins stay exempt
+check-fault: $(BUILD_DIR)/partition/global_place.odb
+	@mkdir -p $(SPARE_OUT)/faults
+	DB=$< OUT=$(SPARE_OUT)/faults/unclocked.odb NAME_FILE=$(SPARE_OUT)/faults/unclocked.txt \
+	    $(OPENROAD_RUN) checks/faults/cut_register_clock.tcl > $(SPARE_OUT)/faults/cut.log 2>&1
+	@if LEVEL=partition LEVEL_DIR=$(BUILD_DIR)/partition SDC_FILE=constraints/tracking_partition.func.sdc \
+	    CHECK_DB=$(SPARE_OUT)/faults/unclocked.odb CHECK_REPORT=$(SPARE_OUT)/faults/unclocked_check.txt \
+	    $(OPENROAD_RUN) flow/check.tcl > $(SPARE_OUT)/faults/unclocked_check.log 2>&1; then \
+	    echo "the gate after global placement passed a register without a clock"; exit 1; fi
+	@grep -qx "check_setup: 1 unclocked register/latch pins" $(SPARE_OUT)/faults/unclocked_check.txt && \
+	    grep -qxF "check_setup:   $$(cat $(SPARE_OUT)/faults/unclocked.txt)" $(SPARE_OUT)/faults/unclocked_check.txt && \
+	    grep -q "^[0-9]* problems ([1-9][0-9]* spare flop clock pins exempt" $(SPARE_OUT)/faults/unclocked_check.txt && \
+	    ! grep -q "spare_g" $(SPARE_OUT)/faults/unclocked_check.txt || \
+	    { echo "the gate did not fail on the cut register alone:"; head -5 $(SPARE_OUT)/faults/unclocked_check.txt; exit 1; }
+	@echo "the gate fails on $$(cat $(SPARE_OUT)/faults/unclocked.txt) alone, as it must"

@@ -214,6 +214,23 @@ foreach name [dict keys $scan_flops] {
 }
 expect unchained_flops {[llength $unchained] == 0} \
     "[dict size $chain_of] of [dict size $scan_flops] scan flops in a chain[some $unchained]"
+
+# Flops that are not scan flops: the top's reset synchronizers, and the spare
+# flops (doc/plan.rst, Spare cells), which are off every chain by design
+set spare_flops 0
+set other_flops {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [string match SDFH* [master_of $inst]]} continue
+    if {[regexp {^(DLL|ICG)} [master_of $inst]] || [[$inst getMaster] isBlock]} continue
+    if {[regexp {^spare_g\d{3}_flop_\d+$} [$inst getName]]} {
+        incr spare_flops
+    } else {
+        lappend other_flops [$inst getName]
+    }
+}
+pass spare_flops "$spare_flops spare flops, not scan flops and on no chain"
+expect other_flops {[llength $other_flops] == ($level eq "top" ? 4 : 0)} \
+    "[llength $other_flops] other flops outside the chains, the top's four reset synchronizer stages only[some $other_flops]"
 if {$level eq "partition" && [llength $lengths]} {
     set sorted [lsort -integer $lengths]
     set spread [expr {[lindex $sorted end] - [lindex $sorted 0]}]

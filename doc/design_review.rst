@@ -180,3 +180,142 @@ work had begun.
        port (``REPLAY_START_TIME``). Sample latency is the EPOCH 0 stamp minus
        that value.
      - Bench run ``workload`` prints ``FIGURE sample_latency``.
+
+Area recovery after release 1.0
+-------------------------------
+
+The job that recovered area after release 1.0 was read against the
+requirements, the project at release 1.0 and the job's statement. Each
+serious finding changed the job.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - With the bench locked, a mutant that survives in changed RTL takes
+       the partition below its first bar (27 of 30 against 26), a pending
+       row then fails ``--release``, and no test may be added.
+     - serious
+     - A change that drops a level below a bar is reshaped or stays out of
+       the release. A catching test goes into an extra bench file that the
+       lock takes up.
+     - Mutant checks of both levels on the changed RTL with the locked bench
+       (r34: partition 28 of 30 and 17 of 20, top 28 of 30 and 16 of 20).
+   * - A2
+     - Nothing judged the 52,000-cell figure: sign-off's size check passes
+       up to 78,000, and a missed sign-off goal would block the release.
+     - serious
+     - A sign-off goal on ``synth_cells`` of at most 52,000, added once met.
+       A miss after three attempts would be the project's own pending row.
+     - Sign-off of the partition with the goal (r34: 50,371).
+   * - A3
+     - A sequential change passes the bench and sign-off's equivalence with
+       its own netlist while it differs from release 1.0 in cases that the
+       bench never reaches.
+     - serious
+     - Every changed unit is proved equal to release 1.0's RTL at its ports;
+       one that cannot be proved stays out.
+     - ``make proofs``, and ``make proofs-fault`` on changed copies (CI).
+   * - A4
+     - Two fresh builds may agree by chance, so a repeatability record could
+       claim a fix that was never made, and thread counts were not in the
+       stamps.
+     - serious
+     - A difference is reproduced first, the first differing stage and its
+       cause found, and thread counts are part of every stage's stamp.
+     - Record r31 (``optimize_mirroring`` removed), stamps in the Makefile.
+   * - A5
+     - The plan said the RTL was frozen at ``b1c46f8`` and derived the
+       outline and bus plan from the old content.
+     - serious
+     - The freeze was reopened in the plan with its reason, sizing and the
+       bus plan derived again, and the RTL frozen again before the release
+       run.
+     - The plan and bus plan against r34's figures; ``make bus-plan``.
+   * - A6
+     - A new die stales the committed bump feed points, so the rebuilt
+       check and the IR sources fail.
+     - minor
+     - The feed points are generated and committed again before the
+       release run.
+     - Sign-off's rebuilt and IR checks at the top (r34).
+
+Spare cells after release 1.1
+-----------------------------
+
+The spare cell job was read against the requirements, the plan, the
+project at release 1.1 and the job's statement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - r35's margins leave +0.9 ps of hold at FF. A later metal-only change
+       reroutes again (about 3 ps lost in r35) and adds a flop to a leaf,
+       and it cannot add a cell beyond the spares, so an endpoint that loses
+       more cannot be repaired. A trial judged only by the frozen, routing
+       and placement checks would pass anyway.
+     - serious
+     - The partition's ECO keeps 8 ps of hold margin, so that the base
+       holds the change's cost plus its rerouting loss (plan, `Repair
+       margins`). The trial runs on the release 1.2 base and adds the slack,
+       clock and equivalence checks. Each group has a delay cell.
+     - The trial's record (hold and setup before and after the change);
+       sign-off and flat timing of release 1.2.
+   * - B2
+     - The gate after global placement counts every line of
+       ``check_setup -verbose``, and the tied clock pins of the spare flops
+       print as unclocked registers, so CI and ``make signoff`` stop.
+     - serious
+     - The gate exempts exactly the spare flops' clock pins, by name, and
+       fails on any other unclocked pin.
+     - ``make check-fault`` (CI): the gate fails on one ordinary register
+       with its clock cut, and on that pin alone.
+   * - B3
+     - At the top, 1% of about 1,100 um2 of logic buys about 9 groups, while
+       covering the spine within 20 um needs more, and a 16-flop fix in the
+       register block would find too few flops near it.
+     - serious
+     - Spares are sized from the change: at least 16 flops and 30 gates
+       within 30 um of each named unit, and a group within 20 um of every
+       logic cell of the partition and of the spine. The area follows.
+     - ``make spare-report`` on both routed levels, and
+       ``make spare-report-fault`` (CI) on a partition with one group
+       removed.
+   * - B4
+     - The nearest leaf net to a spare flop beside the register block can
+       be ``clk_axi``, and inside a partition a lane's gated clock, so the
+       fixed register runs at half rate or stops with the lane, and the
+       frozen and routing checks pass either way.
+     - serious
+     - The plan requires a leaf that traces through the same clock gate to
+       the changed unit's registers, and the trial runs sign-off's
+       equivalence against the patched, resynthesized RTL.
+     - The trial's equivalence and clock checks.
+   * - B5
+     - A 4 ps shift margin at the tree is below r35's first percentile of
+       scan-input error (4.5 ps), and the top's margins have no measurement.
+     - minor
+     - Shift paths get 5 ps after the tree. The top keeps release 1.1's
+       margins.
+     - Sign-off and flat timing of release 1.2.
+   * - B6
+     - The scan stitch stops on a scan flop whose clock is tied, and a
+       ``[frozen]`` start without fill fails ``base_layers`` on every
+       filler.
+     - minor
+     - Spares are placed after the stitch and are not scan flops. The
+       trial starts from the routed ``final.odb`` with its fill.
+     - The trial.

@@ -498,13 +498,38 @@ period.
 Repair margins
 --------------
 
-Hold is repaired with margin for the parasitics that come later: 15 ps after
-the clock tree, 25 ps on the global routes, 10 ps on the routed and
-extracted database. Shift paths, where a scan flop's output goes straight to
-the next one's scan input, get 10 ps at every stage. Holding those to 25 ps
-cost r14 over an hour of repair and about 1,600 um2 of buffers. 10 ps still
-covers the few picoseconds by which hold inside a block can read worse in
-flat timing than in the block alone.
+Hold is repaired with margin over the SDC's 8 ps of uncertainty, for the
+parasitics that come later. The margins are set by level in
+``flow/settings``:
+
+============ ============================ ============================ =========
+Level        After the tree (func/shift)  On the global routes         ECO
+============ ============================ ============================ =========
+partition    8 / 5 ps                     8 / 4 ps                     8 ps
+top          15 / 10 ps                   25 / 10 ps                   10 ps
+============ ============================ ============================ =========
+
+The partition's margins come from the error of the flow's estimates,
+measured on the routed r34 (record r35). Of the endpoints within 30 ps of
+the bound, 99% lost less than 4.5 ps from the tree's estimate to
+extraction (scan inputs 4.5, D pins 2.2), and less than 8 ps from the
+global route's (D pins 7.8, scan inputs 3.5). The tree's and global
+route's margins cover that first percentile, with shift paths at 5 ps
+after the tree rather than 4, and the ECO repairs the rest on the
+extracted database.
+
+The ECO's margin is what the base must keep for a later metal-only change
+(`Spare cells`_). Such a change reroutes the nets that it touches and adds
+a flop to a clock leaf, and it cannot add a cell beyond the spares, so the
+hold that it costs must already be there. In r35 the ECO aimed at 4 ps and
+its own rerouting took 3 ps back, leaving +0.9 ps. An ECO margin of 8 ps
+leaves about 5 ps at sign-off, which covers a change that costs up to 2 ps
+and then loses another 3 ps to its own rerouting. The trial of a metal-only
+change on the release 1.2 base measures that cost. Shift paths were held
+to 25 ps in r14, which took over an hour of repair and about 1,600 um2 of
+buffers. The top keeps the margins of release 1.1, because its own
+estimate error has not been measured, and flat timing reads hold inside a
+partition as the partition alone does (r34, r35).
 
 Most scan hops missed hold at FF after the tree: r18 put 7,706 buffers on
 them, about one for each scan flop. The SI pin's hold time is only 5 ps
@@ -549,6 +574,118 @@ later. ``scan_out`` budgets therefore count from the falling edge.
 ``scan_en`` also enables every clock gate, and it is left free in the flow so
 that hold repair sees the shift paths. Sign-off's modes hold it by case
 analysis.
+
+Spare cells
+-----------
+
+A later functional change must be possible by metal alone, with the base
+layers of release 1.2 kept. We size the spares from the change that they
+must absorb: a register-level fix of up to about 30 gates and 16 flops in
+one level, in the partition's configuration endpoint or measurement FIFO,
+or in the top's register block or drift estimator.
+
+Each group holds what such a fix needs, in two rows of 3.29 um so that a
+group fits the 5 um between the small memories' halo and the partition's
+station strip:
+
+=================== ===== ============================================
+Cell                Count Use
+=================== ===== ============================================
+``INVx1``           2     inversion, polarity
+``NAND2x1``         2     gating, enables
+``NOR2x1``          2     gating, synchronous reset
+``AOI21x1``         1     a mux or an enabled load with an inverter
+``OAI21x1``         1     the same, other polarity
+``XOR2x1``          1     comparison, toggle
+``XNOR2x1``         1     comparison
+``BUFx2``           1     a long or loaded new net
+``HB1xp67``         1     a hold fix that cannot add a cell
+``DFFHQNx1``        2     new register bits (no scan, no reset pin)
+``TIELOx1``         1     ties every input of the group
+=================== ===== ============================================
+
+All are LVT, the flavour of the design's flops, since the base layers fix
+the flavour and a spare may land on a tight path. A group takes 1.78 um2.
+The flops have no reset pin, like every register of the design: a
+synchronous reset goes through a spare ``NOR2x1`` or ``AOI21x1`` into D.
+
+Groups are placed by ``flow/spares.tcl`` in the global placement stage,
+after the scan stitch, in three passes:
+
+#. a grid with a pitch of about 24 um over the spare region (the
+   partition's core, the top's spine), skipping points that fall in a
+   macro;
+#. coverage: a group beside every sampled row site that is still more than
+   18 um from a group (20 um less 2 um for the legalization of the cells
+   around it);
+#. units: groups nearest the centre of each named unit's registers until
+   16 spare flops and 30 spare gates stand within 30 um of it.
+
+A unit is found by its registers' names in ``flow/settings`` (synthesis
+names an output register after the parent's wire, so ``o_cfg_req_*`` and
+``s_cfg_resp_*`` belong to the configuration endpoint). A group needs two
+free rows over its width plus one site each side, clear of macros and
+their halos, placement blockages and the partition's station strip along
+the spine edge. It is placed FIRM, so detailed placement legalizes the
+logic around it and no later stage moves it. The gates, the tie cell and
+the tie net are dont_touch, so no repair, buffering or removal step changes
+them. The flops are not, because a dont_touch flop stops the tree builder
+(ODB-0370). Their CLK and D pins sit on the tie net, so they are no clock
+sinks. They are not scan flops, and the stitch runs before them.
+
+The channels between P0 and P1 and between P2 and P3 get no spares. They
+hold the outer partitions' clock branch buffers and the top's tie cells,
+and a register-level fix touches neither.
+
+=========== ====== ============================ ========================= ==================
+Level       Groups Of which grid/coverage/units Cells and area            Share of logic area
+=========== ====== ============================ ========================= ==================
+partition   47     39 / 0 / 8                   705 cells, 83.6 um2       1.0%
+top         23     12 / 5 / 6                   345 cells, 40.9 um2       3.9%
+=========== ====== ============================ ========================= ==================
+
+The top's share is larger, because a spine 36 um wide and 161 um tall
+needs a column of groups however little logic it holds, and the register
+block and drift estimator each need eight groups near them. Spares count in
+the placed cells, the area and the utilization, never in the synthesized
+cells. ``make spare-report`` checks both routed levels: every group
+complete, where it was placed, fixed, tied to its own tie cell only, with
+open outputs, clear of macros, halos and the station strip, the flops and
+gates near each named unit, and the farthest logic cell from a complete
+group. The gate after global placement exempts exactly the spare flops'
+clock pins from ``check_setup``'s unclocked registers.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A change made with spares is an ECO on the routed database, with its RTL
+change as a patch and a sign-off configuration of its own with a
+``[frozen]`` table that keeps the base layers, the placement, the pins and
+the outline. Step by step:
+
+#. Find the groups by query: every instance named ``spare_gNNN_*``, with
+   the group's tie cell ``spare_gNNN_tie`` and tie net ``spare_gNNN_low``.
+   ``make spare-report`` lists each group's place.
+#. Take cells only from complete groups near the changed logic. Cut each
+   used input from the tie net and connect it. Unused inputs stay tied and
+   unused outputs stay open.
+#. Clock a spare flop from a leaf net that traces, through the same clock
+   gate, to the clock of the changed unit's own registers, as ``tree_root``
+   in ``flow/cts.tcl`` traces a memory's leaf. The nearest leaf is not
+   enough: beside the register block it can be ``clk_axi``, and inside a
+   partition a lane's gated clock, and the new bit would then run at half
+   rate or stop with the lane. Read the skew and hold of that leaf's other
+   sinks after the flop is added.
+#. A used spare flop is on no scan chain, so its bit is neither loaded nor
+   observed in shift. The scan chain check counts the non-scan flops and
+   names them, and the record of the change must list the lost bits.
+#. Route only the changed nets, with every other wire, the fill and the tie
+   cells where they were. Judge the result with ``[frozen]``, the slack,
+   clock, routing and equivalence checks (against the patched RTL's
+   netlist), and the DRC and LVS decks.
+#. A change in the partition applies to all four placements, since they
+   share one master. The partition's views, the top's timing and flat
+   timing must be run again.
 
 Sizing
 ------

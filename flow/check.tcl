@@ -3,7 +3,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_libraries {ss ff}
-read_db $level_dir/global_place.odb
+# A copy with a fault can be judged in place of the stage's own database
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$level_dir/global_place.odb"}]
+set report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$report_dir/check.txt"}]
+read_db $database
 set problems {}
 
 # Constraints that match nothing show up as warnings while the SDC is read
@@ -14,13 +17,46 @@ foreach line [split $sdc_log \n] {
     }
 }
 
-# Unconstrained endpoints, ports without delays, unclocked registers, loops
+# Unconstrained endpoints, ports without delays, unclocked registers, loops.
+# Spare flops have their clock pin on a tie cell and show up as unclocked
+# register pins; exactly those pins are exempt, found by the spares' name
+# pattern, and the section's count is reduced by them.
+source $flow_dir/spare_plan.tcl
 tee -quiet -variable setup_log {check_setup -verbose}
+set sections {}
 foreach line [split $setup_log \n] {
-    if {[string trim $line] ne ""} {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count what]} {
+        lappend sections [list $count $what {}]
+    } elseif {[regexp {^\s+(\S+)$} $line -> item] && [llength $sections]} {
+        set section [lindex $sections end]
+        lset section 2 [concat [lindex $section 2] [list $item]]
+        lset sections end $section
+    } else {
         lappend problems "check_setup: $line"
     }
 }
+set exempt 0
+foreach section $sections {
+    lassign $section count what items
+    set kept {}
+    foreach item $items {
+        if {$what eq "unclocked register/latch pins" && [string match ${spare_pattern}/CLK $item] &&
+            [regexp {_flop_\d+/CLK$} $item]} {
+            incr exempt
+            incr count -1
+        } else {
+            lappend kept $item
+        }
+    }
+    if {$count > 0 || [llength $kept]} {
+        lappend problems "check_setup: $count $what"
+        foreach item $kept {
+            lappend problems "check_setup:   $item"
+        }
+    }
+}
+puts "check_setup: $exempt spare flop clock pins exempt"
 
 # Macros: fixed, inside the core, on the macro grid, in an orientation the
 # master allows, and clear of each other's halos and of the rows
@@ -95,14 +131,14 @@ foreach net {VDD VSS} {
     }
 }
 
-set handle [open $report_dir/check.txt w]
-puts $handle "[llength $problems] problems"
+set handle [open $report w]
+puts $handle "[llength $problems] problems ($exempt spare flop clock pins exempt from check_setup)"
 foreach problem $problems {
     puts $handle $problem
 }
 close $handle
 if {[llength $problems]} {
     puts [join [lrange $problems 0 49] \n]
-    error "[llength $problems] problems after global placement, see $report_dir/check.txt"
+    error "[llength $problems] problems after global placement, see $report"
 }
 puts "check: clean"

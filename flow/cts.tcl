@@ -126,12 +126,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_slack cts_unrepaired
 
-# Repair at both corners, with hold margin for the routed parasitics; shift
-# paths get the sign-off margin only (see global_route.tcl)
-set hold_margin 15
-set shift_hold_margin 10
+# Repair at both corners, with hold margin for the routed parasitics
+# (margins by level in flow/settings)
 repair_design
-repair_with_hold_margins $setup_margin $hold_margin $shift_hold_margin -repair_tns 100
+repair_with_hold_margins $setup_margin $cts_hold_margin $cts_shift_hold_margin -repair_tns 100
 
 # Legalization
 # No optimize_mirroring, whose result depends on memory addresses (r31)

@@ -29,7 +29,6 @@ proc unchanged {inst} {
                   [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]}]
 }
 
-set hold_margin 10
 global_route -start_incremental
 # Memory clock pins that share a register leaf get a buffer of their own
 # (built into the clock tree stage since r21, whose routed partition lacked it)
@@ -38,7 +37,7 @@ puts "memory clock buffers: [buffer_memory_clocks BUFx12f_ASAP7_75t_${flop_vt}]"
 # the global-route estimate still met (r14: 80 pins on 5 nets)
 repair_design -slew_margin 10
 unset_dont_use $hold_cells
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
 
 # Only new and resized cells may move: every unchanged cell is locked while

@@ -19,9 +19,11 @@ if {[info exists station_regions]} {
     source $flow_dir/stations.tcl
 }
 source $flow_dir/scan_stitch.tcl
+# Spares after the stitch, which stops on a scan flop whose clock is tied
+source $flow_dir/spares.tcl
 estimate_parasitics -placement
 
-# New buffers and lockup latches join the supply nets
+# New buffers, lockup latches and spares join the supply nets
 global_connect
 write_stage global_place
 

@@ -24,16 +24,14 @@ set_propagated_clock [all_clocks]
 report_slack global_route_unrepaired
 
 # Repair, with the moved cells routed again incrementally. Shift paths (a
-# scan flop's output into the next one's scan input) get the sign-off hold
-# margin only, functional paths the full one: r14 spent over an hour here
-# taking 9,045 shift paths to 25 ps, and ended at 58% utilization from it.
-set hold_margin 25
-set shift_hold_margin 10
+# scan flop's output into the next one's scan input) get a smaller hold
+# margin than functional paths: r14 spent over an hour here taking 9,045
+# shift paths to 25 ps, and ended at 58% utilization from it.
 global_route -start_incremental
 # Extracted wires of the routed r14 read up to 15% more slew than this
 # estimate (80 pins over the Liberty limit on 5 long nets), so repair to 20% below it
 repair_design -slew_margin 20
-repair_with_hold_margins $setup_margin $hold_margin $shift_hold_margin -repair_tns 100
+repair_with_hold_margins $setup_margin $global_route_hold_margin $global_route_shift_hold_margin -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_congestion.rpt
 check_placement -verbose -report_file_name $report_dir/global_route_check.txt

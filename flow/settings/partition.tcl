@@ -44,6 +44,35 @@ set station_regions [list \
 set place_density 0.65
 set setup_margin 0
 
+# Spare groups (doc/plan.rst, Spare cells): a group within 20 um of every
+# site of the core, and at least 16 flops and 30 gates within 30 um of the
+# units that a later fix is most likely to touch
+set spare_region_kind core
+set spare_pitch 24.0
+set spare_reach 20.0
+set spare_reach_slack 2.0
+set spare_unit_reach 30.0
+set spare_unit_flops 16
+set spare_unit_gates 30
+# Units by their registers' names; synthesis names a register after the
+# wire that it drives, so a unit's output registers carry the parent's
+# names. The configuration endpoint's lane start values stand beside the
+# lanes and are left out of its centre.
+set spare_units {
+    config_endpoint {u_config_endpoint.* o_cfg_req_* s_cfg_resp_* code_wdata* poly_wdata*
+        poly_read_reg poly_write_reg code_request_reg channel_enable* threshold*}
+    measurement_fifo {u_measurement_fifo.* s_meas_* drop_count*}
+}
+set spare_clear_regions {spine_edge}
+
+# Hold margins in ps over the SDC's uncertainty, by stage, for functional
+# and shift paths (doc/plan.rst, Repair margins)
+set cts_hold_margin 8
+set cts_shift_hold_margin 5
+set global_route_hold_margin 8
+set global_route_shift_hold_margin 4
+set eco_hold_margin 8
+
 # Views of lower levels: none
 proc block_libs {corner} {
     return {}

@@ -48,6 +48,31 @@ set spine_stations {
 set place_density 0.60
 set setup_margin 0
 
+# Spare groups (doc/plan.rst, Spare cells): the spine only, whose logic a
+# later fix can touch; the channels hold clock buffers and tie cells alone
+set spare_region_kind spine
+set spare_pitch 24.0
+set spare_reach 20.0
+set spare_reach_slack 2.0
+set spare_unit_reach 30.0
+set spare_unit_flops 16
+set spare_unit_gates 30
+# Units by their registers' names, as in the partition
+set spare_units {
+    register_block {u_register_block.* acknowledge* start_command_reg swap_command_reg drift_gain*
+        drift_write* east_cfg_req_valid_reg cfg_req_*}
+    drift_estimator {u_drift_estimator.* drift_carrier* correction_*}
+}
+set spare_clear_regions {}
+
+# Hold margins in ps over the SDC's uncertainty, by stage, for functional
+# and shift paths (doc/plan.rst, Repair margins)
+set cts_hold_margin 15
+set cts_shift_hold_margin 10
+set global_route_hold_margin 25
+set global_route_shift_hold_margin 10
+set eco_hold_margin 10
+
 # Clock tree
 set clock_branch_script $flow_dir/clock_branches_top.tcl
 

@@ -16,6 +16,7 @@ LATCH = re.compile(r"^D[HL]Lx\d+_ASAP7_75t_(L|R|SL)$")
 PARTITION = "tracking_partition"
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 WINDOW = 512
+SPARE = re.compile(r"^spare_g\d{3}_flop_\d+$")
 
 
 class Chain:
@@ -49,6 +50,17 @@ def read_chain_file(path, problems):
         if positions != list(range(positions[0], positions[0] + len(positions))):
             problems.append(f"{path}: chain {chain.index} positions are not consecutive in file order")
     return chains
+
+
+def count_spare_flops(path):
+    """Spare flops of a netlist (doc/plan.rst, Spare cells): not scan flops, so never shifted."""
+    count = 0
+    with open(path) as netlist:
+        for line in netlist:
+            match = INSTANCE.match(line)
+            if match and SPARE.match(match.group(2)) and not FLOP.match(match.group(1)):
+                count += 1
+    return count
 
 
 def count_elements(chain, partition_chains, path, problems):
@@ -184,6 +196,9 @@ def main():
     check_instances(args.netlist[0], chains, args.chains[0], problems)
     if partition_chains and len(args.netlist) > 1:
         check_instances(args.netlist[1], partition_chains, args.chains[1], problems)
+
+    for path in args.netlist[:2]:
+        report(f"{path}: {count(count_spare_flops(path), 'spare flop')}, on no chain and not shifted")
 
     design, ports = read_ports(args.netlist[0])
     width = ports["scan_in"][1]
