@@ -86,6 +86,7 @@ set classes {
     hold           "hold buffers and delay cells (hold*, HB*)"                   1
     clock          "clock tree buffers and loads (clkbuf_*, clkload*, ...)"      1
     other          "other (no rule classifies them; counted as logic)"           1
+    spare          "spare cell groups (spare_g*, doc/plan.rst)"                  0
     tap            "tap and end cells (TAPCELL*)"                                0
     fill           "fill (FILLER*)"                                              0
     decap          "decap (DECAP*)"                                              0
@@ -124,6 +125,9 @@ proc classify {name master} {
     }
     if {$master eq $tap_cell || [string match TAPCELL* $master]} {
         return tap
+    }
+    if {[regexp {^spare_g[0-9]{3}_} $name]} {
+        return spare
     }
     if {[dict exists $synth_master $name]} {
         set synthesized [dict get $synth_master $name]

@@ -71,7 +71,7 @@ set cts_hold_margin 8
 set cts_shift_hold_margin 5
 set global_route_hold_margin 8
 set global_route_shift_hold_margin 4
-set eco_hold_margin 8
+set eco_hold_margin 12
 
 # Views of lower levels: none
 proc block_libs {corner} {
