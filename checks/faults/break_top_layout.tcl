@@ -10,6 +10,8 @@ foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin_name]} continue
     if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAP* $name]} continue
+    # dont_touch cells (the spare gates) refuse a new master
+    if {[$inst isDoNotTouch]} continue
     set twin [$db findMaster $twin_name]
     if {$twin ne "NULL"} {
         $inst swapMaster $twin
