@@ -268,12 +268,13 @@ project at release 1.1 and the job's statement.
        more cannot be repaired. A trial judged only by the frozen, routing
        and placement checks would pass anyway.
      - serious
-     - The partition's ECO keeps 8 ps of hold margin, so that the base
-       holds the change's cost plus its rerouting loss (plan, `Repair
-       margins`). The trial runs on the release 1.2 base and adds the slack,
-       clock and equivalence checks. Each group has a delay cell.
-     - The trial's record (hold and setup before and after the change);
-       sign-off and flat timing of release 1.2.
+     - The partition's ECO aims at 12 ps of hold, so that the base keeps
+       a change's cost plus a reroute's loss after its own reroute (plan,
+       `Repair margins`; the 8 ps first planned left +4.2 ps in r36). The
+       trial runs on the release 1.2 base and adds the slack, clock and
+       equivalence checks. Each group has a delay cell.
+     - r37 (sign-off hold +8.4 ps, flat +8.8 ps) and the trial r38 (hold
+       and setup before and after the change).
    * - B2
      - The gate after global placement counts every line of
        ``check_setup -verbose``, and the tied clock pins of the spare flops

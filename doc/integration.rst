@@ -26,26 +26,26 @@ after ``clk``.
 Inside the block the top's tree is balanced to the partitions' trees at SS
 and at FF, and ``clk_axi``'s registers to ``clk``'s at both corners.
 Flat timing (``make flat-timing``) reports the insertion delay of ``clk``
-from the port to every register of both levels. For r34, the run that
-signs off release 1.1:
+from the port to every register of both levels. For r37, the run that
+signs off release 1.2:
 
 ============== ================= ================= ==========
 Registers      SS mean, ps       FF mean, ps       Clock pin
                                                    SS / FF, ps
 ============== ================= ================= ==========
-top            561 (543 to 576)  333 (316 to 350)
-u_partition_0  575 (540 to 634)  343 (314 to 386)  220 / 129
-u_partition_1  576 (541 to 635)  339 (310 to 381)  222 / 124
-u_partition_2  574 (540 to 634)  338 (308 to 379)  221 / 123
-u_partition_3  574 (539 to 634)  343 (313 to 385)  220 / 128
-all            574 (539 to 635)  340 (308 to 386)
+top            565 (547 to 579)  335 (318 to 348)
+u_partition_0  572 (535 to 635)  342 (312 to 387)  217 / 125
+u_partition_1  573 (537 to 636)  337 (308 to 382)  218 / 121
+u_partition_2  572 (535 to 634)  336 (306 to 381)  217 / 120
+u_partition_3  572 (535 to 634)  341 (312 to 386)  216 / 125
+all            572 (535 to 636)  339 (306 to 387)
 ============== ================= ================= ==========
 
 The ranges are the earliest and latest register, and a partition's clock
 pin is read at its first load inside. The branches to the outer partitions
 cross the inner ones straight on M6. The clock tree stage prices those
 crossings as routed and trims the branches at SS and FF together, so the
-four clock pins lie within 2.0 ps of each other at SS and 5.7 ps at FF
+four clock pins lie within 2.0 ps of each other at SS and 5.8 ps at FF (r37)
 (outer pins later at FF), since the trim buffers and the crossing wire
 scale differently between the corners. The chip sees only the ports, so
 this skew is the block's own, and flat timing covers it in both modes
@@ -107,9 +107,9 @@ over every M9 strap of its rail. The feed points that sign-off uses are
 generated from the grid into ``signoff/tracking_engine.bumps.toml``.
 
 The static IR drop budget is 3% per rail, shared as 0.5% inside a partition
-and 2.5% in the top, with 2.5 mW taken for each of the 12 memories. r34
+and 2.5% in the top, with 2.5 mW taken for each of the 12 memories. r37
 measured 0.41% (VDD) and 0.35% (VSS) in the partition and 1.31% (VDD) and
-0.85% (VSS) in the top. The drops add, so the chip may add at most
+0.85% (VSS) in the top (r34: the same to the second decimal). The drops add, so the chip may add at most
 3% - 1.31% - 0.41% = 1.28% on VDD and 3% - 0.85% - 0.35% = 1.80% on VSS
 up to the bumps. The memories' Liberty has a typical
 view only, so these figures are estimates.
@@ -156,14 +156,65 @@ every port in scan shift            either    5 ns in and out
 
 Budgets count from the mean clock arrival at the block's registers. The
 block's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
-4 fF on each output. Sign-off of r34 met every budget with 24.1 ps of
-setup and 9.0 ps of hold slack or more, at all three corners, and flat
-timing of r34, whose reference for the ports is the mean over every
-register of both levels, met them with 8.1 ps and 9.0 ps. The worst port
-in both is ``scan_out[3]``, whose delay cell takes part of its functional
-setup budget. The partition's own
+4 fF on each output. Sign-off of r37 met every budget with 19.0 ps of
+setup and 9.7 ps of hold slack or more, at all three corners, and flat
+timing of r37, whose reference for the ports is the mean over every
+register of both levels, met them with 0.2 ps and 8.8 ps (r34: 8.1 and
+9.0 ps). The worst setup port in flat timing is ``scan_out[6]``, from a
+chain's lockup latch in functional mode, where the port is static; its
+delay cell takes part of its functional setup budget. The partition's own
 budgets, which compose across its four placements, are in the plan and in
 the hand-off's budget table.
+
+Spare cells
+-----------
+
+Both levels carry spare cell groups for a later change by metal alone
+(plan, `Spare cells`). Each group holds the same cells, all LVT, in two
+rows of 3.29 um, with every input on the group's own tie cell and every
+output open:
+
+========================== ===== ============
+Cell                       Count Area (um2)
+========================== ===== ============
+``INVx1_ASAP7_75t_L``      2     0.087
+``NAND2x1_ASAP7_75t_L``    2     0.175
+``NOR2x1_ASAP7_75t_L``     2     0.175
+``AOI21x1_ASAP7_75t_L``    1     0.117
+``OAI21x1_ASAP7_75t_L``    1     0.117
+``XOR2x1_ASAP7_75t_L``     1     0.175
+``XNOR2x1_ASAP7_75t_L``    1     0.175
+``BUFx2_ASAP7_75t_L``      1     0.073
+``HB1xp67_ASAP7_75t_L``    1     0.058
+``DFFHQNx1_ASAP7_75t_L``   2     0.583
+``TIELOx1_ASAP7_75t_L``    1     0.044
+group                      15    1.779
+========================== ===== ============
+
+At each level (r37, ``make spare-report``):
+
+=========== ====== ===== ============= ============ =====================
+Level       Groups Cells Area          Spare flops  Share of logic area
+=========== ====== ===== ============= ============ =====================
+partition   47     705   83.6 um2      94           0.86% (of 9,742.0 um2)
+top         23     345   40.9 um2      46           3.58% (of 1,141.6 um2)
+=========== ====== ===== ============= ============ =====================
+
+Each of the four partition placements holds the partition's 47 groups,
+so the die holds 211 groups. Spares count in the placed cells, the area
+and the utilization, never in the synthesized cells.
+
+The groups are found by query, never by coordinates: every instance named
+``spare_gNNN_<role>`` (roles ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``,
+``nor2_0``, ``nor2_1``, ``aoi21``, ``oai21``, ``xor2``, ``xnor2``,
+``buf``, ``delay``, ``flop_0``, ``flop_1`` and ``tie``), and the group's
+tie net ``spare_gNNN_low``. In OpenROAD, ``[ord::get_db_block] getInsts``
+filtered on that pattern gives them, and ``make spare-report`` lists each
+group's place and what it was placed for. The spare cells are FIRM; the
+gates, tie cells and tie nets are dont_touch, and the flops are not,
+because a dont_touch flop stops the clock tree builder. The spare flops are
+not scan flops and are on no chain. A change that uses them follows the
+steps in the plan, which also say how a spare flop must be clocked.
 
 Views
 -----
@@ -173,7 +224,7 @@ Views
 bump feed points are the one generated file that is committed
 (``signoff/tracking_engine.bumps.toml``), and sign-off's ``rebuilt`` check
 compares it with the copy that ``make bumps-top`` builds. The views below
-were last collected by r34's ``make signoff`` (commit ``68111fd``).
+were last collected by r37's ``make signoff`` (commit ``07d3abf``).
 
 =============================== ===================================== =================
 View                            File                                  Made by

@@ -505,7 +505,7 @@ parasitics that come later. The margins are set by level in
 ============ ============================ ============================ =========
 Level        After the tree (func/shift)  On the global routes         ECO
 ============ ============================ ============================ =========
-partition    8 / 5 ps                     8 / 4 ps                     8 ps
+partition    8 / 5 ps                     8 / 4 ps                     12 ps
 top          15 / 10 ps                   25 / 10 ps                   10 ps
 ============ ============================ ============================ =========
 
@@ -521,15 +521,20 @@ extracted database.
 The ECO's margin is what the base must keep for a later metal-only change
 (`Spare cells`_). Such a change reroutes the nets that it touches and adds
 a flop to a clock leaf, and it cannot add a cell beyond the spares, so the
-hold that it costs must already be there. In r35 the ECO aimed at 4 ps and
-its own rerouting took 3 ps back, leaving +0.9 ps. An ECO margin of 8 ps
-leaves about 5 ps at sign-off, which covers a change that costs up to 2 ps
-and then loses another 3 ps to its own rerouting. The trial of a metal-only
-change on the release 1.2 base measures that cost. Shift paths were held
-to 25 ps in r14, which took over an hour of repair and about 1,600 um2 of
-buffers. The top keeps the margins of release 1.1, because its own
-estimate error has not been measured, and flat timing reads hold inside a
-partition as the partition alone does (r34, r35).
+hold that it costs must already be there: after the ECO, the base keeps
+the change's own loss plus a reroute's loss over the 8 ps of uncertainty.
+The ECO's full reroute takes back part of what it repaired: 3 ps in r35
+(aimed at 4 ps, left +0.9) and 3.8 ps on the base with spares (r36, aimed
+at 8 ps, left +4.2 in the flow's timing; that run was cut off by a machine
+stop after the partition's final database, and its build is lost). With
+4 ps for a reroute and up to 4 ps for the change itself, the ECO aims at
+4 + (4 + 4) = 12 ps, so that about 8 ps remain after its own reroute. The
+trial of a metal-only change on the release 1.2 base (r38) measures what
+a change costs. Shift paths were held to 25 ps in r14, which took over an
+hour of repair and about 1,600 um2 of buffers. The top keeps the margins
+of release 1.1, because its own estimate error has not been measured, and
+flat timing reads hold inside a partition as the partition alone does
+(r34, r35).
 
 Most scan hops missed hold at FF after the tree: r18 put 7,706 buffers on
 them, about one for each scan flop. The SI pin's hold time is only 5 ps
@@ -640,9 +645,16 @@ and a register-level fix touches neither.
 =========== ====== ============================ ========================= ==================
 Level       Groups Of which grid/coverage/units Cells and area            Share of logic area
 =========== ====== ============================ ========================= ==================
-partition   47     39 / 0 / 8                   705 cells, 83.6 um2       1.0%
-top         23     12 / 5 / 6                   345 cells, 40.9 um2       3.9%
+partition   47     39 / 0 / 8                   705 cells, 83.6 um2       0.86%
+top         23     12 / 5 / 6                   345 cells, 40.9 um2       3.58%
 =========== ====== ============================ ========================= ==================
+
+These are r37's figures (``make spare-report``): against 9,742.0 um2 of
+routed logic in the partition and 1,141.6 um2 in the top. Within 30 um of
+its centre, the configuration endpoint has 18 spare flops and 112 spare
+gates, the measurement FIFO 17 and 97, the register block 17 and 104, and
+the drift estimator 18 and 108. The farthest logic cell from a complete
+group is 17.8 um away in the partition and 18.7 um in the spine.
 
 The top's share is larger, because a spine 36 um wide and 161 um tall
 needs a column of groups however little logic it holds, and the register
@@ -675,12 +687,25 @@ the outline. Step by step:
    enough: beside the register block it can be ``clk_axi``, and inside a
    partition a lane's gated clock, and the new bit would then run at half
    rate or stop with the lane. Read the skew and hold of that leaf's other
-   sinks after the flop is added.
+   sinks after the flop is added: rerouting the whole leaf for one more
+   sink cost up to 2.4 ps of hold at its other sinks in the trial (r38).
+#. A spare flop fed from another register gets the group's ``HB1xp67``
+   ahead of D, unless its hold has been read with margin. In r38 a flop
+   fed straight from a lane's register missed hold by 4.1 ps at sign-off,
+   since the lane's gated clock reaches its registers about 55 ps before
+   the configuration endpoint's leaf; the delay cell gave +18.9 ps.
 #. A used spare flop is on no scan chain, so its bit is neither loaded nor
    observed in shift. The scan chain check counts the non-scan flops and
    names them, and the record of the change must list the lost bits.
 #. Route only the changed nets, with every other wire, the fill and the tie
-   cells where they were. Judge the result with ``[frozen]``, the slack,
+   cells where they were. r38 did this from the DEF: every other signal
+   net held as special wiring with its shapes and its patches, only the
+   changed nets routed, and their DEF entries spliced back; no untouched
+   net's entry changed. The router does not judge corner spacing against
+   such held wiring: r38's trial ended with 0 router violations and one
+   M3 corner spacing marker in sign-off's routing check. Run that check
+   on the result and route a marked net again with its neighbour as an
+   obstruction. Judge the result with ``[frozen]``, the slack,
    clock, routing and equivalence checks (against the patched RTL's
    netlist), and the DRC and LVS decks.
 #. A change in the partition applies to all four placements, since they

@@ -1,6 +1,114 @@
 Carrier tracking engine: release notes
 ======================================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit the commit that lands r37's record. Its RTL, constraints and scripts are
+those of commit ``c76dbc5``; the commits after it change only documents,
+run records and the recorded figures. It is signed off by run r37
+(``runs/r37_clean_signoff.rst``): ``make signoff`` in a clean checkout with
+an empty build folder gave SIGNOFF PASS for ``tracking_partition`` (28
+checks) and ``tracking_engine`` (30 checks), recorded in
+``runs/signoff.csv``. r37 ran as two invocations in one checkout and
+folder. The first, of ``07d3abf``, built both levels and passed 20 of its
+21 steps; the fault step of the layout target check failed, because its
+fault script tried to swap the dont_touch spare gates to SLVT and
+OpenROAD refused (ODB-0368) before the fault was judged. ``c76dbc5`` makes
+both fault scripts skip dont_touch cells, and changes no stage of the
+flow. The second invocation, of ``c76dbc5``, found every stage up to date
+and ran every sign-off and own-check step again: its results are in the run record.
+``signoff run --release`` on both levels is in the run record, and ``signoff/pending`` is empty.
+
+The function, the ports, the registers, the record formats, the clocks,
+the die and every target are those of release 1.1, and the RTL is still
+frozen at ``1733e19``. The bench and its cases are unchanged.
+
+What changed against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare cells. Each level holds groups of spare cells for a later
+metal-only change (doc/plan.rst, `Spare cells`): two inverters, two
+NAND2, two NOR2, an AOI21, an OAI21, an XOR2, an XNOR2, a buffer, a
+``HB1xp67`` delay cell, two non-scan flops and a tie cell, 1.78 um2 a
+group. ``flow/spares.tcl`` places them after the scan stitch on a grid, to
+cover every logic cell within 20 um, and beside the configuration
+endpoint, the measurement FIFO, the register block and the drift
+estimator until each has 16 spare flops and 30 spare gates within 30 um.
+They are FIRM, their inputs tied to their group's tie cell, the gates and
+the tie dont_touch, the flops off the clock tree and the scan chains.
+``make spare-report`` checks both levels (and fails on a database with one
+group removed, in CI); the gate after global placement exempts exactly the
+spare flops' clock pins and still fails on an ordinary register whose
+clock is cut (``make check-fault``, in CI). The partition holds 47 groups
+(705 cells, 83.6 um2), the top 23 (345 cells, 40.9 um2).
+
+Hold margins. The partition repairs hold with 8 ps after the tree (5 ps
+on shift paths), 8/4 ps on the global routes and 12 ps at the ECO, in
+place of 15/10, 25/10 and 10 ps: the first two from the estimate error
+that r35 measured, the ECO's so that the routed base keeps a metal-only
+change's cost and a reroute's loss (doc/plan.rst, `Repair margins`). The
+top keeps release 1.1's margins.
+
+=============================== ===================== =====================
+Figure                          1.1 (r34)             1.2 (r37)
+=============================== ===================== =====================
+partition synthesized cells     50,371                50,371
+partition logic cells, routed   65,635                64,891
+partition logic area, routed    9,817.5 um2           9,742.0 um2
+hold buffers and delay cells    6,235 (636.3 um2)     5,500 (561.1 um2)
+spare cells, partition / top    none                  705 / 345
+                                                      (83.6 / 40.9 um2)
+partition utilization           54.1%                 54.1%
+partition sign-off              setup +11.5, hold     setup +12.6, hold
+                                +9.3 ps               +8.4 ps
+top sign-off                    setup +24.1, hold     setup +19.0, hold
+                                +9.0 ps               +9.7 ps
+flat timing                     setup +8.1 ps (SS),   setup +0.2 ps (SS),
+                                hold +9.0 ps (FF)     hold +8.8 ps (FF)
+power, partition (TT)           28.26 mW              28.28 mW
+power, top (TT)                 115.7 mW              115.8 mW
+static IR drop                  partition 0.41%;      partition 0.41%;
+                                top 1.31% / 0.85%     top 1.31% / 0.85%
+SLVT over the die               6.4%                  6.4%
+=============================== ===================== =====================
+
+Power is sign-off's figure at TT with the activity of the bench's workload
+run, the same run for both releases.
+
+Trial of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r38 (``runs/r38_metal_only_trial.rst``) changed r37's routed
+partition by metal alone: a status bit of the configuration endpoint
+inverted through a spare inverter, and a new register bit made from a
+spare flop, an inverter and, in the second trial, the group's delay cell,
+clocked from the response register's own ungated leaf. Eight nets were
+routed again with every other wire, the fill and every cell where they
+were. Sign-off's ``[frozen]`` (base layers, placement, pins, outline),
+placement, slack (setup +12.6 ps, hold +8.4 ps, as the base), clock,
+equivalence against the patched RTL's netlist and LVS checks passed. The
+first trial, without the delay cell, missed hold by 4.1 ps at the new
+flop, and the second's routing check found one M3 corner spacing marker
+that the router had not judged against the held wiring; the plan's steps
+for a change now cover both.
+
+Known limitations and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limitations of release 1.1 stand, with these changes and additions:
+
+- Flat setup at SS is +0.2 ps, at ``scan_out[6]`` from a chain's lockup
+  latch in functional mode, where the port is static in operation; the
+  top alone reads +19.0 ps there. The path was not studied in this
+  release.
+- Hold buffers and delay cells are 5,500 a partition; r35's margins
+  (ECO 4 ps) removed about 1,400 more but left no hold for a later
+  change.
+- A used spare flop is on no scan chain: its bit is neither loaded nor
+  observed in shift.
+- The partition clock pins differ by 5.8 ps at FF (outer pins later).
+
 Release 1.1
 -----------
 

@@ -52,6 +52,10 @@ r33   top        Kogge-Stone, no adder cells  flat timing      +23.7     0      
 r34   partition  make signoff, empty folder   sign-off         +11.5     0         +9.3      0        0     9,818 um2 placed, 54.1%
 r34   top        make signoff, release 1.1    flat timing      +8.1      0         +9.0      0        0     die 632.0 x 161.5
 r35   both       hold margins 8/4, ECO 4      flat timing      +4.8      0         +0.9      0        0     9,599 um2 placed, 53.1%
+r36   partition  spares, margins 8/4, ECO 8   final (flow)     +10.9     0         +4.2      0        0     cut off by a machine stop
+r37   partition  make signoff, release 1.2    sign-off         +12.6     0         +8.4      0        0     9,826 um2 placed, 54.1%
+r37   top        make signoff, release 1.2    flat timing      +0.2      0         +8.8      0        0     die 632.0 x 161.5
+r38   partition  metal-only trial on r37      sign-off checks  +12.6     0         +8.4      0        1     8 nets rerouted, base kept
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
