@@ -21,9 +21,15 @@ Of the 21 steps of ``make signoff``, 20 passed and ``layout-targets-fault``
 failed: its fault script swaps every cell to SLVT, and the spare gates are
 dont_touch, so OpenROAD refused the swap (ODB-0368) before the fault could
 be judged. The two fault scripts (``checks/faults/break_*_layout.tcl``)
-now skip dont_touch cells; ``make layout-targets-fault`` on r37's build
-then ended "layout target check fails on the broken partition and top, as
-it must". Sign-off itself is not touched by that step.
+now skip dont_touch cells (commit ``c76dbc5``); ``make
+layout-targets-fault`` on r37's build then ended "layout target check
+fails on the broken partition and top, as it must". The checkout was then
+moved to ``c76dbc5`` and ``make signoff`` invoked a second time in the same
+checkout and folder (14:18 to 15:25). Its content stamps found every stage
+up to date, and it ran every sign-off and own-check step again: all 21
+steps passed, SIGNOFF PASS at both levels with the same figures (partition
+28 checks, top 30), flat timing as below. runs/signoff.csv holds the
+second invocation's ``--record``.
 
 Partition
 ---------
@@ -147,6 +153,9 @@ run of the bench. The delay cells fell by 735 (75 um2), the spares added
 and the bump feed points of release 1.1 stay valid.
 
 ``signoff run --release`` on both levels, each in its own ``--out``
-folder, is recorded in the release notes.
+folder, was still running when this record landed (its verdicts are added below when they are in). A first attempt of both, run beside the trial's and
+the second invocation's sign-off runs, was stopped: the partition's
+routing check was killed for memory (openroad exited with -9), and both
+were started again with fewer runs beside them.
 
 .. image:: ../doc/images/top_r37_gds.png

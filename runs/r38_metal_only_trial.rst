@@ -95,7 +95,13 @@ frozen,routing,placement,slack,clocks,equiv,drc,lvs``):
          fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt:
               clknet_leaf_71_clk_regs and net30231 at 130.887 119.130 um
    PASS  clocks       10 of 10 items passed
-   drc          (running when this record was first written; result below)
+   FAIL  drc          3 of 4 items passed
+         fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+              at (130.89, 119.13) in tracking_partition; stock blocks have none
+         note: the deck ran on 48 of the die's 240 windows
+
+   SIGNOFF FAIL trial2 (not signed off): 6 passed; failed: routing, drc
+   figures: setup_slack_ns=0.012594 hold_slack_ns=0.008417
 
 Equivalence proved the trial's layout equal to the patched RTL's netlist,
 so the entry pins, the inversion and the new register are what the RTL
@@ -149,7 +155,8 @@ What failed and what changes
   ECO's 12 ps aim stands.
 - The routing check found one corner spacing violation on M3 between the
   rerouted clock leaf and a neighbouring net that was held as special
-  wiring. The router of session B had ended with 0 violations: it does
+  wiring, and the kit's DRC deck found the same spot (M3.S.6). The
+  router of session B had ended with 0 violations: it does
   not judge that rule against special wiring. A change routed this way
   must run the routing check (or the kit's deck) before sign-off and
   route the marked net again with the neighbour's shape as an
@@ -159,8 +166,3 @@ What failed and what changes
   which sit near the spine edge, away from the centre of the unit's
   registers that the spare check measures from; it held all that the
   change needed, and the router met no congestion there.
-
-DRC of trial 2
---------------
-
-TRIAL2_DRC_RESULT

@@ -35,7 +35,8 @@ built everything and passed 20 of its 21 steps; the fault step of the
 layout target check failed because its fault script could not swap the
 dont_touch spare gates (ODB-0368). The fault scripts were fixed in
 `c76dbc5`, the checkout moved to it, and the second invocation found every
-stage up to date and ran every sign-off and own-check step again: its results are in the run record.
+stage up to date and ran every sign-off and own-check step again: all 21
+steps passed (14:18 to 15:25), with the same sign-off figures.
 The RTL is frozen at `1733e19` (doc/plan.rst).
 
 Release 1.2 adds spare cells for a later metal-only change and takes out
@@ -60,9 +61,9 @@ commit and run `make signoff` in an empty build folder.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 800 MHz at SS | partition sign-off setup +12.6, hold +8.4 ps; top sign-off +19.0 / +9.7 ps; flat, both modes: setup +0.2 ps at SS (`scan_out[6]`, a static port), hold +8.8 ps at FF | r37 |
-| Sample latency | at most 6 cycles (planned 5) | 5 | bench `+test=workload` (r34) |
-| Correction latency | at most 16 cycles (planned 12) | 12 | bench `+test=workload` (r34) |
-| Cycles per 1 ms sub-integration | 512 | 512 | bench `+test=workload` (r34) |
+| Sample latency | at most 6 cycles (planned 5) | 5 | bench `+test=workload` (r37) |
+| Correction latency | at most 16 cycles (planned 12) | 12 | bench `+test=workload` (r37) |
+| Cycles per 1 ms sub-integration | 512 | 512 | bench `+test=workload` (r37) |
 | Partition size | about 26,000 cells, LANES 6 to 8; at most 52,000 synthesized | 50,371 synthesized, 65,596 placed at LANES = 6 (64,891 logic and 705 spare cells) | r37 |
 | Top size | about 14,000 cells | 6,066 synthesized, 7,947 placed (7,602 logic and 345 spare cells) | r37 |
 | Whole design | about 118,000 cells | 207,509 over both levels (sign-off's count) | r37 |
@@ -74,14 +75,14 @@ commit and run `make signoff` in an empty build folder.
 | Outline | about 4:1 | 3.91:1 (632.0 x 161.5 um) | r37 |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.41%; top 1.31% VDD, 0.85% VSS with bump feeds | r37 |
 | DRC, LVS | clean | both levels DRC and LVS pass | r37 |
-| Clock slew | 60 ps on clock pins (sign-off) | partition 40.3 ps, top 30.0 ps at TT | r34 |
-| Clock skew between `clk` and `clk_axi` | balanced | sign-off's port register means 311.6 and 318.9 ps at FF | r34 |
+| Clock slew | 60 ps on clock pins (sign-off) | partition 39.2 ps, top 27.6 ps at TT | r37 |
+| Clock skew between `clk` and `clk_axi` | balanced | sign-off's port register means 313.1 and 318.2 ps at FF | r37 |
 | Skew between partitions | | partition clock pins within 2.0 ps at SS and 5.8 ps at FF | r37 (flat) |
 | Router violations, overflow | none | 0 and 0 at both levels | r37 |
 | Bus plan | every station, pin and crossing as planned | all; 16 of 508 crossings step on M2 or M3 (at most 0.29 um of 1.0) | r37 (own check) |
 | Power | | 115.8 mW, partition 28.28 mW (sign-off's estimate at TT with the workload's activity) | r37 |
-| Mutants | 85% of 30, 70% of 20 | partition 28 of 30, 17 of 20; top 28 of 30, 16 of 20 | r34 |
-| Coverage | 90% lines and branches | partition 98.5 / 97.6%, top 98.7 / 97.6% | r34 |
+| Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 17 of 20; top 28 of 30, 16 of 20 | r37 |
+| Coverage | 90% lines and branches | partition 98.5 / 97.6%, top 98.7 / 97.6% | r37 |
 
 ## Closed and open
 
