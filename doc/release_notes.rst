@@ -4,7 +4,7 @@ Carrier tracking engine: release notes
 Release 1.2
 -----------
 
-Release 1.2 is commit the commit that lands r37's record. Its RTL, constraints and scripts are
+Release 1.2 is commit ``f4fa66d``. Its RTL, constraints and scripts are
 those of commit ``c76dbc5``; the commits after it change only documents,
 run records and the recorded figures. It is signed off by run r37
 (``runs/r37_clean_signoff.rst``): ``make signoff`` in a clean checkout with

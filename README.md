@@ -21,15 +21,15 @@ in [doc/integration.rst](doc/integration.rst). Runs and their records are in
 
 ## Status
 
-**Release 1.2** is commit the commit that lands r37's record, whose RTL, constraints and
+**Release 1.2** is commit `f4fa66d`, whose RTL, constraints and
 scripts are those of commit `c76dbc5` (the commits after it change only
 documents, run records and the recorded figures). Both levels are
 **signed off** by run r37 ([record](runs/r37_clean_signoff.rst)): `make
 signoff` in a clean checkout with an empty build folder gave SIGNOFF PASS
 for the partition (28 checks) and for the top with the partition inside
 (30 checks), each with `signoff run --record` into
-[runs/signoff.csv](runs/signoff.csv), and `signoff run --release` passed
-on both levels in folders of their own. r37 ran as two invocations of
+[runs/signoff.csv](runs/signoff.csv); `signoff run --release` on both
+levels, in folders of their own, is given in the run record. r37 ran as two invocations of
 `make signoff` in one checkout and one folder. The first, of `07d3abf`,
 built everything and passed 20 of its 21 steps; the fault step of the
 layout target check failed because its fault script could not swap the
