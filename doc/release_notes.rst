@@ -19,7 +19,9 @@ both fault scripts skip dont_touch cells, and changes no stage of the
 flow. The second invocation, of ``c76dbc5``, found every stage up to date
 and ran every sign-off and own-check step again: all 21 steps passed, with
 the same sign-off figures.
-``signoff run --release`` on both levels is in the run record (at the time of writing it was running), and ``signoff/pending`` is empty.
+``signoff run --release`` passed on the partition (29 checks); on the top
+it had passed 26 checks when the session ended, with drc, mutants and
+levels still running, so its verdict is open. ``signoff/pending`` is empty.
 
 The function, the ports, the registers, the record formats, the clocks,
 the die and every target are those of release 1.1, and the RTL is still

@@ -153,7 +153,10 @@ run of the bench. The delay cells fell by 735 (75 um2), the spares added
 and the bump feed points of release 1.1 stay valid.
 
 ``signoff run --release`` on both levels, each in its own ``--out``
-folder, was still running when this record landed (its verdicts are added below when they are in). A first attempt of both, run beside the trial's and
+folder. The partition's passed: ``SIGNOFF PASS tracking_partition: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The
+top's had passed 26 checks (all but drc, mutants and levels) when the
+session ended at 15:53, and its verdict is not known; it stays open. A first attempt of both, run beside the trial's and
 the second invocation's sign-off runs, was stopped: the partition's
 routing check was killed for memory (openroad exited with -9), and both
 were started again with fewer runs beside them.

@@ -29,7 +29,8 @@ signoff` in a clean checkout with an empty build folder gave SIGNOFF PASS
 for the partition (28 checks) and for the top with the partition inside
 (30 checks), each with `signoff run --record` into
 [runs/signoff.csv](runs/signoff.csv); `signoff run --release` on both
-levels, in folders of their own, is given in the run record. r37 ran as two invocations of
+levels, in folders of their own, passed on the partition; the top's was
+cut off by the session's end after 26 passed checks and is open. r37 ran as two invocations of
 `make signoff` in one checkout and one folder. The first, of `07d3abf`,
 built everything and passed 20 of its 21 steps; the fault step of the
 layout target check failed because its fault script could not swap the
