@@ -320,3 +320,24 @@ project at release 1.1 and the job's statement.
      - Spares are placed after the stitch and are not scan flops. The
        trial starts from the routed ``final.odb`` with its fill.
      - The trial.
+   * - B7
+     - A change routed with every other net held as special wiring ends
+       with no router violation, but the router does not judge corner
+       spacing against special wiring, so a rerouted via landing can sit
+       too close to a held wire's end.
+     - minor
+     - The change runs sign-off's routing check on its result and routes
+       a marked net again with the neighbour's shape, bloated by the rule,
+       as an obstruction.
+     - r38: trial 2 failed routing and drc on one M3.S.6 marker; trial 3,
+       with the obstruction, passed both.
+   * - B8
+     - A change's own extraction without the kit's ``setRC.tcl`` gives its
+       vias no resistance, so its timing and flat timing read clock
+       arrivals about 9 ps early and hide or invent misses.
+     - minor
+     - The plan's steps for a change source ``setRC.tcl`` before
+       extraction, as every stage of the flow does.
+     - r38: flat timing read setup -9.6 ps with the via-less parasitics
+       and +0.2 ps (r37's figure) with the kit's resistances, whose
+       parasitics equal sign-off's.

@@ -529,8 +529,9 @@ at 8 ps, left +4.2 in the flow's timing; that run was cut off by a machine
 stop after the partition's final database, and its build is lost). With
 4 ps for a reroute and up to 4 ps for the change itself, the ECO aims at
 4 + (4 + 4) = 12 ps, so that about 8 ps remain after its own reroute. The
-trial of a metal-only change on the release 1.2 base (r38) measures what
-a change costs. Shift paths were held to 25 ps in r14, which took over an
+trial of a metal-only change on the release 1.2 base (r38) measured what
+a change costs: up to 1.4 ps of hold at the other sinks of the clock leaf
+that it reroutes, so about 3 ps remain over the uncertainty. Shift paths were held to 25 ps in r14, which took over an
 hour of repair and about 1,600 um2 of buffers. The top keeps the margins
 of release 1.1, because its own estimate error has not been measured, and
 flat timing reads hold inside a partition as the partition alone does
@@ -688,7 +689,7 @@ the outline. Step by step:
    partition a lane's gated clock, and the new bit would then run at half
    rate or stop with the lane. Read the skew and hold of that leaf's other
    sinks after the flop is added: rerouting the whole leaf for one more
-   sink cost up to 2.4 ps of hold at its other sinks in the trial (r38).
+   sink cost up to 1.4 ps of hold at its other sinks in the trial (r38).
 #. A spare flop fed from another register gets the group's ``HB1xp67``
    ahead of D, unless its hold has been read with margin. In r38 a flop
    fed straight from a lane's register missed hold by 4.1 ps at sign-off,
@@ -704,10 +705,13 @@ the outline. Step by step:
    net's entry changed. The router does not judge corner spacing against
    such held wiring: r38's trial ended with 0 router violations and one
    M3 corner spacing marker in sign-off's routing check. Run that check
-   on the result and route a marked net again with its neighbour as an
-   obstruction. Judge the result with ``[frozen]``, the slack,
-   clock, routing and equivalence checks (against the patched RTL's
-   netlist), and the DRC and LVS decks.
+   on the result and route a marked net again with its neighbour's shape,
+   bloated by the rule, as an obstruction; r38's third trial did so and
+   passed. Extract with the kit's ``setRC.tcl`` sourced, as every stage
+   of the flow does: without it the vias have no resistance, and r38's
+   first parasitics read flat setup 10 ps worse than sign-off's. Judge the
+   result with ``[frozen]``, the slack, clock, routing and equivalence
+   checks (against the patched RTL's netlist), and the DRC and LVS decks.
 #. A change in the partition applies to all four placements, since they
    share one master. The partition's views, the top's timing and flat
    timing must be run again.

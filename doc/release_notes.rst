@@ -19,9 +19,10 @@ both fault scripts skip dont_touch cells, and changes no stage of the
 flow. The second invocation, of ``c76dbc5``, found every stage up to date
 and ran every sign-off and own-check step again: all 21 steps passed, with
 the same sign-off figures.
-``signoff run --release`` passed on the partition (29 checks); on the top
-it had passed 26 checks when the session ended, with drc, mutants and
-levels still running, so its verdict is open. ``signoff/pending`` is empty.
+``signoff run --release`` passed on both levels: the partition with 29
+checks and the top with 31. The top's first attempt was cut off by the
+end of a session after 26 passed checks and was run again on the same
+databases. ``signoff/pending`` is empty.
 
 The function, the ports, the registers, the record formats, the clocks,
 the die and every target are those of release 1.1, and the RTL is still
@@ -85,16 +86,20 @@ Trial of a metal-only change
 Run r38 (``runs/r38_metal_only_trial.rst``) changed r37's routed
 partition by metal alone: a status bit of the configuration endpoint
 inverted through a spare inverter, and a new register bit made from a
-spare flop, an inverter and, in the second trial, the group's delay cell,
-clocked from the response register's own ungated leaf. Eight nets were
-routed again with every other wire, the fill and every cell where they
-were. Sign-off's ``[frozen]`` (base layers, placement, pins, outline),
+spare flop, an inverter and, from the second trial on, the group's delay
+cell, clocked from the response register's own ungated leaf. Eight nets
+were routed again with every other wire, the fill and every cell where
+they were. The first trial, without the delay cell, missed hold by 4.1 ps
+at the new flop, and the second's routing check found one M3 corner
+spacing marker that the router had not judged against the held wiring.
+The third routed again with that neighbour as an obstruction, and
+sign-off's ``[frozen]`` (base layers, placement, pins, outline),
 placement, slack (setup +12.6 ps, hold +8.4 ps, as the base), clock,
-equivalence against the patched RTL's netlist and LVS checks passed. The
-first trial, without the delay cell, missed hold by 4.1 ps at the new
-flop, and the second's routing check found one M3 corner spacing marker
-that the router had not judged against the held wiring; the plan's steps
-for a change now cover both.
+routing, equivalence against the patched RTL's netlist, DRC and LVS
+checks passed. Flat timing with the changed partition in all four
+placements read r37's figures (setup +0.2 ps, hold +8.8 ps). The plan's
+steps for a change cover all three findings and the extraction settings
+that the trial's own timing first missed.
 
 Known limitations and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

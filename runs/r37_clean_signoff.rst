@@ -155,8 +155,20 @@ and the bump feed points of release 1.1 stay valid.
 ``signoff run --release`` on both levels, each in its own ``--out``
 folder. The partition's passed: ``SIGNOFF PASS tracking_partition: 29
 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The
-top's had passed 26 checks (all but drc, mutants and levels) when the
-session ended at 15:53, and its verdict is not known; it stays open. A first attempt of both, run beside the trial's and
+top's first attempt had passed 26 checks (all but drc, mutants and
+levels) when the session ended at 15:53. It was run again on the same
+databases from the same checkout (16:09 to 17:06), alone on the machine:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3239 s
+   PASS  drc          3 of 3 items passed, 3272 s
+         note: the deck ran on 218 of the die's 1088 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tracking_engine: 31 passed; not applicable: frozen, antenna, faults
+
+A first attempt of both, run beside the trial's and
 the second invocation's sign-off runs, was stopped: the partition's
 routing check was killed for memory (openroad exited with -9), and both
 were started again with fewer runs beside them.

@@ -53,32 +53,39 @@ How it was made
    8 threads).
 #. The touched nets' DEF entries were spliced into the patched DEF, read
    into a fresh session, written as the trial's database, netlist and
-   GDS, and extracted for the flow's timing. A DEF round trip of an
+   GDS, and extracted for the flow's timing (see `Extraction in the
+   trial`_ for the first two trials). A DEF round trip of an
    unchanged design was byte-identical (checked on the kit's small
    example design before the trial).
 
-Two trials were made. The first used one inverter, one inverter and one
-flop; the second added the group's ``HB1xp67`` delay cell ahead of the
-flop's D.
+Three trials were made. The first used one inverter, one inverter and one
+flop. The second added the group's ``HB1xp67`` delay cell ahead of the
+flop's D. The third made the second's change again, with one M3
+obstruction in session B over the held neighbour that the second's
+routing check had marked (below); the obstruction lives only in session B
+and is not part of the result.
 
 Results
 -------
 
 .. code-block:: text
 
-                                        trial 1                 trial 2 (with the delay cell)
-   spare cells used                     inv_0, inv_1, flop_0    inv_0, inv_1, flop_0, delay
-   nets routed again                    7 (3 new)               8 (4 new)
-   nets held, as special wiring         69,213                  69,213
-   route (8 threads)                    2 min 15 s, 6.6 GB      3 min 30 s, 6.8 GB (machine shared)
-   router violations at the end         0                       0
-   nets changed but not touched         0                       0 (DEF entries of all 69,217 nets compared)
-   special nets (supply) changed        0                       0
-   [frozen] base_layers, placement,     PASS (4 of 4)           PASS (4 of 4)
-     pins, outline
-   sign-off slack                       FAIL: hold -4.1 ps at   PASS: setup +12.6 ps (SS),
-                                        the new flop's D (FF)   hold +8.4 ps (FF), as the base
-   flow timing, ss setup / ff hold      +22.4 / -0.7 ps         +22.4 / +10.1 ps
+                                   trial 1              trial 2 (delay cell)   trial 3 (and one obstruction)
+   spare cells used                inv_0, inv_1, flop_0 inv_0, inv_1, flop_0,  as trial 2
+                                                        delay
+   nets routed again               7 (3 new)            8 (4 new)              8 (4 new)
+   nets held, as special wiring    69,213               69,213                 69,213
+   route (8 threads)               2 min 15 s, 6.6 GB   3 min 30 s, 6.8 GB     1 min 36 s, 6.6 GB
+   router violations at the end    0                    0                      0
+   nets changed but not touched    0                    0                      0 (all 69,221 DEF entries compared)
+   special nets (supply) changed   0                    0                      0
+   [frozen] base_layers,           PASS (4 of 4)        PASS (4 of 4)          PASS (4 of 4)
+     placement, pins, outline
+   sign-off slack                  FAIL: hold -4.1 ps   PASS: +12.6 / +8.4 ps  PASS: +12.6 / +8.4 ps
+                                   at the new flop's D
+   sign-off routing, drc           not run              FAIL: one M3 corner    PASS
+                                                        spacing marker
+   flat timing, four placements    not run              not run                PASS: +0.2 / +8.8 ps
 
 Sign-off's checks of trial 2 (``signoff run ... --only
 frozen,routing,placement,slack,clocks,equiv,drc,lvs``):
@@ -103,6 +110,23 @@ frozen,routing,placement,slack,clocks,equiv,drc,lvs``):
    SIGNOFF FAIL trial2 (not signed off): 6 passed; failed: routing, drc
    figures: setup_slack_ns=0.012594 hold_slack_ns=0.008417
 
+The same checks on trial 3:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 53 s
+   PASS  frozen       4 of 4 items passed, 160 s
+   PASS  lvs          7 of 7 items passed, 218 s
+   PASS  equiv        6 of 6 items passed, 248 s
+   PASS  slack        36 of 36 items passed, 444 s
+   PASS  routing      5 of 5 items passed, 611 s
+   PASS  clocks       10 of 10 items passed, 731 s
+   PASS  drc          3 of 3 items passed, 971 s
+         note: the deck ran on 48 of the die's 240 windows; --seed draws others
+
+   SIGNOFF PARTIAL trial3 (not signed off): 8 passed; not run: lock, design, ...
+   figures: setup_slack_ns=0.012594 hold_slack_ns=0.008417
+
 Equivalence proved the trial's layout equal to the patched RTL's netlist,
 so the entry pins, the inversion and the new register are what the RTL
 says, and the flop's clock is the one that the RTL's register has.
@@ -112,31 +136,95 @@ The layers changed are M1 to M6 and their vias: the new nets and
 leaf M5, the tie net stays on M1 to M3. No cell, filler or tie cell moved,
 and no base layer changed (``[frozen]``).
 
+The wires that trial 3 changed, from an XOR of its GDS with r37's on M1
+to M6 (drawn wider than they are, over r37's M2 to M5 in grey; M2 green,
+M3 blue, M4 red, M5 yellow, M6 magenta). The lane register's flag comes
+from the west on M6, and the clock leaf and the response registers lie in
+the north-east, beside the spine edge:
+
+.. image:: ../doc/images/partition_r38_change.png
+
+It was drawn by ``flow/render_change.py`` (base GDS, changed GDS, the
+kit's ``asap7.lyp``, window ``40,78,142,126`` um) and reduced to 32
+colours with ImageMagick.
+
+The corner spacing marker
+-------------------------
+
+In trial 2 the rerouted clock leaf dropped from M4 to M3 on the track at
+x = 130.869 um, and its via landing came within 20 nm, corner to corner,
+of the end of a held M3 segment of ``net30231`` (a scan enable net) on the
+next track. The router had ended with 0 violations, because it does not
+judge corner spacing against special wiring. Trial 3 put one M3
+obstruction in session B over that segment, bloated by the rule's 20 nm
+(130.876 to 130.934 um in x, 118.816 to 119.144 um in y). The router then
+dropped the leaf two tracks west (x = 130.797 um) with a short M2 jog to
+the same pin; the rest of the leaf's wiring is the same as in trial 2.
+Sign-off's routing check reads every net of the die, and it found nothing.
+The DRC deck ran on its usual 48 of 240 windows, one of which holds the
+place of trial 2's marker; the rest of the rerouted wiring was not read
+by the deck.
+
+Extraction in the trial
+-----------------------
+
+Flat timing with trial 3's first parasitics read setup -9.6 ps at SS (3
+endpoints), and the partition's mean clock arrival 9 ps earlier than the
+base's. The trial's session D had extracted without sourcing the kit's
+``setRC.tcl``, which every stage of the flow sources, so its vias had no
+resistance: the clock leaf ``clknet_leaf_0_clk_regs`` read 771 ohms
+against 1,820 in the base. That also made the flow's timing of trials 1
+and 2 optimistic (ss setup +22.4 ps, and ff hold -0.7 ps in trial 1, where
+sign-off read -4.1). Sign-off extracts on its own, so its figures above
+stand. With ``setRC.tcl`` sourced, the trial's parasitics equal
+sign-off's on every net that was compared, and the flow's timing reads
++12.6 ps setup at SS and +8.4 ps hold at FF, as the base does.
+
 Hold and setup before and after
 -------------------------------
 
 Sign-off's hold at FF was +8.4 ps on the base (r37) and, in trial 1,
 -4.1 ps at the new flop's D with every other endpoint as before (+8.4 ps,
-``u_fft_engine.buffer_write_data[0]_reg``); setup at SS stayed +12.6 ps.
-The flow's timing at the endpoints on the changed leaf and at the changed
-registers (ps, ss setup / ff hold):
+``u_fft_engine.buffer_write_data[0]_reg``); setup at SS stayed +12.6 ps in
+every trial. The flow's timing of trial 3, with the kit's resistances, at
+the changed registers and at the registers on the changed leaf (ps, ss
+setup / ff hold):
 
 .. code-block:: text
 
-   endpoint                                    before            after
-   s_cfg_resp_rdata[0]_reg/D                   246.4 / 25.9      260.7 / 24.0
-   s_cfg_resp_rdata[8]_reg/D                   250.2 / 25.7      267.5 / 26.1
-   s_cfg_resp_error_reg/D                      273.3 / 36.3      281.9 / 33.9
-   u_measurement_fifo.entry[2][46]_reg/SI     1097.9 / 21.1     1101.0 / 19.7
-   u_measurement_fifo.entry[3][46]_reg/D        87.6 / 28.0      102.8 / 27.8
-   spare_g026_flop_0/D                       unclocked          1005.6 / -0.7 (trial 1)
-                                                                 974.2 / 18.9 (trial 2)
+   endpoint                                    before            trial 3
+   s_cfg_resp_rdata[0]_reg/D                   246.4 / 25.9      248.4 / 24.6
+   s_cfg_resp_rdata[8]_reg/D                   250.2 / 25.7      247.8 / 25.7
+   s_cfg_resp_error_reg/D                      273.3 / 36.3      275.5 / 34.9
+   o_cfg_req_addr[3]_reg/D                     181.6 / 55.3      183.7 / 54.1
+   u_measurement_fifo.entry[3][55]_reg/SI     1119.1 / 17.5     1120.0 / 16.5
+   dump_epoch[12]_reg/SI                      1111.0 / 14.2     1112.5 / 13.7
+   spare_g026_flop_0/D                       unclocked           973.3 / 15.7
 
-The rerouted leaf reached its sinks later: setup at its registers rose by
-up to 15 ps and hold fell by up to 2.4 ps (``s_cfg_resp_error_reg/D``).
-The base routed that leaf on M1 to M3 (87 segments); the trial's router
-took it to M4 and M5 (156 segments), since the clock layer rule of the
-flow applied to it.
+The rerouted leaf reached its sinks about 1 to 2 ps later: hold fell by up
+to 1.4 ps at its other sinks (``s_cfg_resp_error_reg/D``), and the 2.4 ps
+read before with the via-less parasitics was too high. The base routed
+that leaf on M1 to M3 (87 segments); the trial's router took it to M4 and
+M5 (156 segments), since the clock layer rule of the flow applied to it.
+
+Flat timing with the changed partition
+--------------------------------------
+
+``make flat-timing`` with trial 3's netlist and parasitics in all four
+placements, and the top of r37 (``FLAT_PARTITION_NETLIST``,
+``FLAT_PARTITION_SPEF``):
+
+.. code-block:: text
+
+   Mode        Corner  Setup WNS   Setup TNS   Viol   Hold WNS    Hold TNS   Viol  Result
+   func        ss            0.2         0.0      0       15.7         0.0      0  pass
+   func        ff          192.1         0.0      0        8.8         0.0      0  pass
+   scan_shift  ss         4041.6         0.0      0       29.5         0.0      0  pass
+   scan_shift  ff         4388.4         0.0      0        9.7         0.0      0  pass
+
+These are r37's flat figures, within 0.1 ps. The top's own sign-off was
+not run with the changed partition's views; its layout is unchanged,
+since the partition's pins are frozen.
 
 What failed and what changes
 ----------------------------
@@ -144,23 +232,22 @@ What failed and what changes
 - The new register, fed straight from a register of a lane, missed hold
   by 4.1 ps at sign-off: the lane's register is clocked through the lane's
   clock gate 55 ps before the configuration endpoint's leaf, and the data
-  path is a single wire. The group's delay cell mended it (+18.9 ps in the
+  path is a single wire. The group's delay cell mended it (+15.7 ps in the
   flow's timing). The plan's steps now say that a new spare flop fed from
   another register gets the group's delay cell ahead of D unless its hold
   is read first with margin.
-- Rerouting a whole clock leaf to add one sink cost up to 2.4 ps of hold
-  at the leaf's other sinks. The plan's steps now say to read that leaf's
+- Rerouting a whole clock leaf to add one sink cost up to 1.4 ps of hold
+  at the leaf's other sinks. The plan's steps say to read that leaf's
   sinks, as r38 did. Within the base's +8.4 ps at sign-off, the change's
-  2.4 ps and a reroute's 3.6 to 3.8 ps (r37, r36) leave about 2 ps; the
+  1.4 ps and a reroute's 3.6 to 3.8 ps (r37, r36) leave about 3 ps; the
   ECO's 12 ps aim stands.
-- The routing check found one corner spacing violation on M3 between the
-  rerouted clock leaf and a neighbouring net that was held as special
-  wiring, and the kit's DRC deck found the same spot (M3.S.6). The
-  router of session B had ended with 0 violations: it does
-  not judge that rule against special wiring. A change routed this way
-  must run the routing check (or the kit's deck) before sign-off and
-  route the marked net again with the neighbour's shape as an
-  obstruction; the plan's steps say so. A third trial was not made.
+- The router does not judge corner spacing against wiring held as special
+  nets. A change routed this way runs sign-off's routing check on the
+  result and routes a marked net again with the neighbour's shape,
+  bloated by the rule, as an obstruction; trial 3 did so and passed.
+- A change's own extraction must source the kit's ``setRC.tcl`` as the
+  flow's stages do, or its timing and flat timing are wrong by several
+  picoseconds.
 - No change to the spare placement or the ECO stage was needed. The
   chosen group lay 34 um on average from the four cells of the change,
   which sit near the spine edge, away from the centre of the unit's

@@ -55,7 +55,8 @@ r35   both       hold margins 8/4, ECO 4      flat timing      +4.8      0      
 r36   partition  spares, margins 8/4, ECO 8   final (flow)     +10.9     0         +4.2      0        0     cut off by a machine stop
 r37   partition  make signoff, release 1.2    sign-off         +12.6     0         +8.4      0        0     9,826 um2 placed, 54.1%
 r37   top        make signoff, release 1.2    flat timing      +0.2      0         +8.8      0        0     die 632.0 x 161.5
-r38   partition  metal-only trial on r37      sign-off checks  +12.6     0         +8.4      0        1     8 nets rerouted, base kept
+r38   partition  metal-only trial 2 on r37    sign-off checks  +12.6     0         +8.4      0        1     8 nets rerouted, base kept
+r38   partition  trial 3, one obstruction     sign-off checks  +12.6     0         +8.4      0        0     flat +0.2 / +8.8 ps
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,

@@ -29,8 +29,9 @@ signoff` in a clean checkout with an empty build folder gave SIGNOFF PASS
 for the partition (28 checks) and for the top with the partition inside
 (30 checks), each with `signoff run --record` into
 [runs/signoff.csv](runs/signoff.csv); `signoff run --release` on both
-levels, in folders of their own, passed on the partition; the top's was
-cut off by the session's end after 26 passed checks and is open. r37 ran as two invocations of
+levels, in folders of their own, passed (partition 29 checks, top 31;
+the top's first attempt was cut off by a session's end and was run again
+on the same databases). r37 ran as two invocations of
 `make signoff` in one checkout and one folder. The first, of `07d3abf`,
 built everything and passed 20 of its 21 steps; the fault step of the
 layout target check failed because its fault script could not swap the
@@ -119,9 +120,10 @@ smaller margins removed about 1,400 more but left no hold for a later
 change. Flat setup at SS is +0.2 ps in release 1.2, at `scan_out[6]` in
 functional mode (+8.1 ps in 1.1), a port that is static in operation; the
 path has not been studied. The trial of a metal-only change (r38) was
-judged by sign-off's checks on the partition alone; the top and flat
-timing were not run with the changed partition, as a real change would
-need.
+judged by sign-off's checks on the partition and by flat timing with the
+changed partition; the top's own sign-off was not run with the changed
+partition's views, and the DRC deck read 48 of the partition's 240
+windows (sign-off's routing check reads the whole die).
 The memories' timing, power and IR figures rest on a typical-only model.
 
 Sign-off is the machine's `signoff` command. Where this README or runs/ give
