@@ -161,8 +161,8 @@ setup and 9.7 ps of hold slack or more, at all three corners, and flat
 timing of r37, whose reference for the ports is the mean over every
 register of both levels, met them with 0.2 ps and 8.8 ps (r34: 8.1 and
 9.0 ps). The worst setup port in flat timing is ``scan_out[6]``, from a
-chain's lockup latch in functional mode, where the port is static; its
-delay cell takes part of its functional setup budget. The partition's own
+chain's lockup latch in functional mode, where the port is read by
+nothing; its delay cell takes part of its functional setup budget. The partition's own
 budgets, which compose across its four placements, are in the plan and in
 the hand-off's budget table.
 

@@ -106,10 +106,15 @@ Known limitations and estimates
 
 The limitations of release 1.1 stand, with these changes and additions:
 
-- Flat setup at SS is +0.2 ps, at ``scan_out[6]`` from a chain's lockup
-  latch in functional mode, where the port is static in operation; the
-  top alone reads +19.0 ps there. The path was not studied in this
-  release.
+- Flat setup at SS is +0.2 ps, at ``scan_out[6]`` in functional mode; the
+  top alone reads +19.0 ps there. The path starts at the ``clk_axi``
+  lockup latch that ends chain 6 (open from ``clk_axi``'s falling edge)
+  and holds a 113 ps ``HB4xp67`` that hold repair put in for scan shift.
+  Its budget counts from ``clk``'s falling edge at the reference register:
+  the top alone takes a top register (608.5 ps of insertion at SS), and
+  flat timing the mean over both levels, a partition register at
+  589.7 ps, so the required time is 18.8 ps earlier. The port is read
+  only in scan shift, where this path has 4,041 ps of setup slack.
 - Hold buffers and delay cells are 5,500 a partition; r35's margins
   (ECO 4 ps) removed about 1,400 more but left no hold for a later
   change.

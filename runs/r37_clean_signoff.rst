@@ -92,8 +92,16 @@ parasitics):
    func        ff     hold          9.7            9.7              8.8              8.4
 
 Flat setup at the top is +0.2 ps at SS against +19.0 ps for the top alone
-(r34: +8.1 flat). It passes, with the thinnest margin of any release; the
-path was not read in this run (open item in the README).
+(r34: +8.1 flat). It passes, with the thinnest margin of any release. The
+path, read after the run in both reports, runs from the ``clk_axi``
+lockup latch at the end of chain 6 through a 113 ps ``HB4xp67`` (put in
+for scan shift hold) to ``scan_out[6]``, against ``clk``'s falling edge
+at the reference register. The launch is the same in both. The top alone
+takes its reference from ``u_measurement_merge.spare_data[19]_reg``
+(2,483.5 ps), and flat timing from a register of ``u_partition_0``
+(2,464.7 ps), since its mean counts every register of both levels; that
+is the 18.8 ps between the two figures. The port is read only in scan
+shift.
 
 Own checks
 ----------

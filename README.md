@@ -62,7 +62,7 @@ commit and run `make signoff` in an empty build folder.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS | partition sign-off setup +12.6, hold +8.4 ps; top sign-off +19.0 / +9.7 ps; flat, both modes: setup +0.2 ps at SS (`scan_out[6]`, a static port), hold +8.8 ps at FF | r37 |
+| Core clock | 800 MHz at SS | partition sign-off setup +12.6, hold +8.4 ps; top sign-off +19.0 / +9.7 ps; flat, both modes: setup +0.2 ps at SS (`scan_out[6]`, read only in scan shift), hold +8.8 ps at FF | r37 |
 | Sample latency | at most 6 cycles (planned 5) | 5 | bench `+test=workload` (r37) |
 | Correction latency | at most 16 cycles (planned 12) | 12 | bench `+test=workload` (r37) |
 | Cycles per 1 ms sub-integration | 512 | 512 | bench `+test=workload` (r37) |
@@ -118,8 +118,9 @@ design about 1.8 times the statement of work's estimate. Hold buffers and
 delay cells are 5,500 a partition in release 1.2 (6,235 in 1.1); r35's
 smaller margins removed about 1,400 more but left no hold for a later
 change. Flat setup at SS is +0.2 ps in release 1.2, at `scan_out[6]` in
-functional mode (+8.1 ps in 1.1), a port that is static in operation; the
-path has not been studied. The trial of a metal-only change (r38) was
+functional mode (+8.1 ps in 1.1), a port that is read only in scan shift;
+flat timing's port reference lies 18.8 ps before the top's own there
+(runs/r37 record). The trial of a metal-only change (r38) was
 judged by sign-off's checks on the partition and by flat timing with the
 changed partition; the top's own sign-off was not run with the changed
 partition's views, and the DRC deck read 48 of the partition's 240
