@@ -714,7 +714,7 @@ the outline. Step by step:
    checks (against the patched RTL's netlist), and the DRC and LVS decks.
 #. A change in the partition applies to all four placements, since they
    share one master. The partition's views, the top's timing and flat
-   timing must be run again.
+   timing must be run again; r38 did, and read r37's figures.
 
 Sizing
 ------

@@ -97,7 +97,9 @@ sign-off's ``[frozen]`` (base layers, placement, pins, outline),
 placement, slack (setup +12.6 ps, hold +8.4 ps, as the base), clock,
 routing, equivalence against the patched RTL's netlist, DRC and LVS
 checks passed. Flat timing with the changed partition in all four
-placements read r37's figures (setup +0.2 ps, hold +8.8 ps). The plan's
+placements read r37's figures (setup +0.2 ps, hold +8.8 ps), and so did
+the top's slack check with the changed partition's views (+19.0 /
++9.7 ps). The plan's
 steps for a change cover all three findings and the extraction settings
 that the trial's own timing first missed.
 

@@ -222,9 +222,30 @@ placements, and the top of r37 (``FLAT_PARTITION_NETLIST``,
    scan_shift  ss         4041.6         0.0      0       29.5         0.0      0  pass
    scan_shift  ff         4388.4         0.0      0        9.7         0.0      0  pass
 
-These are r37's flat figures, within 0.1 ps. The top's own sign-off was
-not run with the changed partition's views; its layout is unchanged,
-since the partition's pins are frozen.
+These are r37's flat figures, within 0.1 ps.
+
+The partition's Liberty views were then written from trial 3's database
+and parasitics by ``flow/views_final.tcl``, one corner a session, and the
+top's sign-off configuration was copied with only its ``lib`` entries
+pointing at them (``--only slack,clocks,constrained``):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 67 s
+   PASS  clocks       16 of 16 items passed, 107 s
+   PASS  constrained  19 of 19 items passed, 107 s
+   figures: period_ns=1.25 setup_slack_ns=0.01902 hold_slack_ns=0.009696 timed_endpoints=7530
+
+These are r37's top figures (+19.0 / +9.7 ps). The views' arcs moved by
+at most 3.2 ps at SS and 1.5 ps at FF, at ports whose registers sit on
+the rerouted leaf, and the mean clock latency that the top balances
+against stayed the same to 0.1 ps (324.0, 244.1 and 199.9 ps at SS, TT and
+FF). The top's layout is unchanged, since the partition's pins are
+frozen; its DRC and LVS with the changed partition's GDS were not run. The
+abstract written from trial 3's database gained ``VDD`` and ``VSS`` pins,
+which r37's abstract does not have: the DEF round trip gives the supply
+nets pin shapes. The top's macro check was not run with that abstract;
+a real change should write its abstract so that it matches r37's.
 
 What failed and what changes
 ----------------------------

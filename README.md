@@ -121,10 +121,11 @@ change. Flat setup at SS is +0.2 ps in release 1.2, at `scan_out[6]` in
 functional mode (+8.1 ps in 1.1), a port that is read only in scan shift;
 flat timing's port reference lies 18.8 ps before the top's own there
 (runs/r37 record). The trial of a metal-only change (r38) was
-judged by sign-off's checks on the partition and by flat timing with the
-changed partition; the top's own sign-off was not run with the changed
-partition's views, and the DRC deck read 48 of the partition's 240
-windows (sign-off's routing check reads the whole die).
+judged by sign-off's checks on the partition, by the top's slack and
+clock checks with the changed partition's views and by flat timing, all
+at r37's figures; the top's DRC and LVS with the changed GDS were not run,
+and the DRC deck read 48 of the partition's 240 windows (sign-off's
+routing check reads the whole die).
 The memories' timing, power and IR figures rest on a typical-only model.
 
 Sign-off is the machine's `signoff` command. Where this README or runs/ give
