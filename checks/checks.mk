@@ -126,3 +126,51 @@ check-fault: $(BUILD_DIR)/partition/global_place.odb
 	    ! grep -q "spare_g" $(SPARE_OUT)/faults/unclocked_check.txt || \
 	    { echo "the gate did not fail on the cut register alone:"; head -5 $(SPARE_OUT)/faults/unclocked_check.txt; exit 1; }
 	@echo "the gate fails on $$(cat $(SPARE_OUT)/faults/unclocked.txt) alone, as it must"
+
+# Corner order of both levels' Liberty views (checks/views_corners.py): each
+# delay arc faster at FF than at TT than at SS, as views written one corner a
+# session give; and a copy whose fast view is the slow one, which must fail
+VIEWS_OUT := $(BUILD_DIR)/checks/views
+VIEWS_DIR_PARTITION ?= $(BUILD_DIR)/partition/views
+VIEWS_DIR_TOP ?= $(BUILD_DIR)/top/views
+views_corners_args = --level $(1) $(foreach corner,ss tt ff,--$(corner) $(2)/$(3)_$(corner).lib)
+views_latency_args = $(foreach corner,ss tt ff,--latency-$(corner) $(1)/$(2)_$(corner).latency)
+
+.PHONY: views-corners views-corners-fault views-corners-fault-session
+views-corners:
+	@status=0; \
+	$(PYTHON_EXE) checks/views_corners.py $(call views_corners_args,partition,$(VIEWS_DIR_PARTITION),tracking_partition) \
+	    $(call views_latency_args,$(VIEWS_DIR_PARTITION),tracking_partition) || status=1; \
+	$(PYTHON_EXE) checks/views_corners.py $(call views_corners_args,top,$(VIEWS_DIR_TOP),tracking_engine) || status=1; \
+	exit $$status
+
+views-corners-fault:
+	@mkdir -p $(VIEWS_OUT)/faults
+	cp $(VIEWS_DIR_PARTITION)/tracking_partition_ss.lib $(VIEWS_OUT)/faults/tracking_partition_ss.lib
+	cp $(VIEWS_DIR_PARTITION)/tracking_partition_tt.lib $(VIEWS_OUT)/faults/tracking_partition_tt.lib
+	cp $(VIEWS_DIR_PARTITION)/tracking_partition_ss.lib $(VIEWS_OUT)/faults/tracking_partition_ff.lib
+	@if $(PYTHON_EXE) checks/views_corners.py $(call views_corners_args,partition,$(VIEWS_OUT)/faults,tracking_partition) \
+	    > $(VIEWS_OUT)/faults/check.log 2>&1; then \
+	    echo "the views check passed a fast view that holds the slow corner's delays"; exit 1; fi
+	@grep -q "^FAIL views_corners/partition/order:" $(VIEWS_OUT)/faults/check.log || \
+	    { echo "no failure of the corner order on the slow copy:"; cat $(VIEWS_OUT)/faults/check.log; exit 1; }
+	@echo "the views check fails on a fast view that holds the slow corner's delays, as it must"
+
+# The same check on an FF view written with all three corners loaded in one
+# session (about two minutes of OpenROAD)
+views-corners-fault-session:
+	@mkdir -p $(VIEWS_OUT)/faults_session
+	cp $(VIEWS_DIR_PARTITION)/tracking_partition_ss.lib $(VIEWS_DIR_PARTITION)/tracking_partition_tt.lib \
+	    $(VIEWS_OUT)/faults_session/
+	LEVEL=partition LEVEL_DIR=$(BUILD_DIR)/partition SDC_FILE=constraints/tracking_partition.func.sdc \
+	    OUT=$(VIEWS_OUT)/faults_session $(OPENROAD_RUN) checks/faults/views_several_corners.tcl \
+	    > $(VIEWS_OUT)/faults_session/write.log 2>&1
+	@if $(PYTHON_EXE) checks/views_corners.py \
+	    $(call views_corners_args,partition,$(VIEWS_OUT)/faults_session,tracking_partition) \
+	    > $(VIEWS_OUT)/faults_session/check.log 2>&1; then \
+	    echo "the views check passed an FF view written with three corners loaded:"; \
+	    cat $(VIEWS_OUT)/faults_session/check.log; exit 1; fi
+	@grep -q "^FAIL views_corners/partition/order:" $(VIEWS_OUT)/faults_session/check.log || \
+	    { echo "no failure of the corner order:"; cat $(VIEWS_OUT)/faults_session/check.log; exit 1; }
+	@cat $(VIEWS_OUT)/faults_session/check.log
+	@echo "the views check fails on an FF view written with three corners loaded, as it must"

@@ -341,3 +341,24 @@ project at release 1.1 and the job's statement.
      - r38: flat timing read setup -9.6 ps with the via-less parasitics
        and +0.2 ps (r37's figure) with the kit's resistances, whose
        parasitics equal sign-off's.
+   * - B9
+     - A partition's Liberty views written with several corners loaded in
+       one OpenROAD session give the fast view the slow corner's
+       clock-to-output, so the top reads hold from a partition that is too
+       slow and misses at the boundary stay hidden. On r37's routed
+       partition, an FF view written with SS, TT and FF loaded gave
+       ``o_cfg_req_addr[0]`` 622.5 ps of clock-to-output against 625.5 ps at
+       SS; the view written alone gives about 350 ps.
+     - serious
+     - ``flow/views_final.tcl`` and ``flow/views_top.tcl`` already write
+       each corner in a session of its own. ``make views-corners`` reads
+       both levels' three views and fails unless every delay arc from a
+       clock or through logic, and the clock latency beside the
+       partition's views, is strictly faster at FF than at TT and at TT
+       than at SS.
+     - ``make views-corners`` (702 partition and 232 top delay tables of
+       r37's views pass, and trial 3's views of r38), and
+       ``make views-corners-fault-session``, which writes the FF view with
+       three corners loaded and sees the check fail on 698 of 702 tables.
+       Both are steps of ``make signoff`` after release 1.2; release 1.2's
+       run (r37) did not include them.

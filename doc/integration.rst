@@ -243,7 +243,12 @@ bus plan                        ``bus_plan.rst``                      committed
 
 Each Liberty corner is written in a session of its own, from the routed
 database and its parasitics, with the SDC's driving cells left out (they
-would add the port driver's delay to every arc). The kit's extraction rules
+would add the port driver's delay to every arc). With several corners
+loaded, the fast view would get the slow corner's clock-to-output (622.5 ps
+in place of about 350 ps at ``o_cfg_req_addr[0]``), and the top would read
+hold from a partition that is too slow. ``make views-corners`` checks that
+every delay arc of each level's views is faster at FF than at TT and at TT
+than at SS; r37's views pass it. The kit's extraction rules
 describe one corner, so one SPEF a level serves all three corners and is
 copied under each corner's name. The partition's SPEF is read once for each
 of the four instances, with ``read_spef -path u_partition_N``.

@@ -19,7 +19,7 @@ SIGNOFF_CHECKS_LAST := flat-timing
 SIGNOFF_CHECKS := \
     handoff reset-four-state scan-chains scan-chains-fault scan-shift-partition scan-shift-top scan-shift-fault \
     flat-timing-fault layout-targets-partition layout-targets-top layout-targets-fault bus-plan bus-plan-fault \
-    spare-report
+    spare-report views-corners views-corners-fault-session
 
 .PHONY: signoff signoff-partition signoff-top
 signoff:

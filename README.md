@@ -148,6 +148,7 @@ into the repository.
     make -j4 area-report    # cells and area by unit, growth to the routed database
     make proofs             # changed units against release 1.0's RTL
     make digests-partition  # a hash of each stage's result, to compare builds
+    make views-corners      # each level's Liberty views faster at FF than TT than SS
     make ci                 # what CI runs (also .ci/run)
     python3 model/make_cases.py   # regenerate tests/cases from the model
 
