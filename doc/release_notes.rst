@@ -99,7 +99,10 @@ routing, equivalence against the patched RTL's netlist, DRC and LVS
 checks passed. Flat timing with the changed partition in all four
 placements read r37's figures (setup +0.2 ps, hold +8.8 ps), and so did
 the top's slack check with the changed partition's views (+19.0 /
-+9.7 ps). The plan's
++9.7 ps). The top's DRC, LVS and macro checks passed on a top GDS streamed
+with the changed partition. Sign-off's DRC deck reads a sample of windows;
+35 draws on the changed partition passed and read 97.0% of the changed
+shapes' area, all but four M6 segments over a memory. The plan's
 steps for a change cover all three findings and the extraction settings
 that the trial's own timing first missed.
 

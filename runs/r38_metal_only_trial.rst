@@ -241,11 +241,66 @@ at most 3.2 ps at SS and 1.5 ps at FF, at ports whose registers sit on
 the rerouted leaf, and the mean clock latency that the top balances
 against stayed the same to 0.1 ps (324.0, 244.1 and 199.9 ps at SS, TT and
 FF). The top's layout is unchanged, since the partition's pins are
-frozen; its DRC and LVS with the changed partition's GDS were not run. The
-abstract written from trial 3's database gained ``VDD`` and ``VSS`` pins,
-which r37's abstract does not have: the DEF round trip gives the supply
-nets pin shapes. The top's macro check was not run with that abstract;
-a real change should write its abstract so that it matches r37's.
+frozen; its DRC, LVS and macro checks with the changed partition's GDS are
+given below. The abstract written from trial 3's database gained ``VDD``
+and ``VSS`` pins, which r37's abstract does not have: the DEF round trip
+gives the supply nets pin shapes. The macro check passes with either
+abstract; a real change should still write its abstract so that it matches
+r37's.
+
+The decks with the changed partition at both levels
+---------------------------------------------------
+
+After trial 3, the top's GDS was streamed again by ``flow/stream_gds.py``
+from r37's top DEF with trial 3's GDS as the partition's layout (the same
+command with r37's partition GDS gives a layout equal to r37's top GDS,
+compared with KLayout's ``LayoutDiff``). A scratch copy of the top's
+sign-off configuration pointed ``files.gds`` at it, the partition's
+``gds`` at trial 3's GDS, its Liberty at trial 3's views and its LEF at
+r37's abstract (``signoff run ... --only drc,lvs,macros``):
+
+.. code-block:: text
+
+   PASS  macros       7 of 7 items passed, 118 s
+   PASS  lvs          7 of 7 items passed, 476 s
+         note: traced to their pins, and not checked inside: tracking_partition
+   PASS  drc          3 of 3 items passed, 1888 s
+         note: the deck ran on 218 of the die's 1088 windows; --seed draws others
+
+The macro check run again with trial 3's own abstract, which has the
+``VDD`` and ``VSS`` pins from the DEF round trip, passed as well (7 of 7).
+
+The partition's DRC deck was then drawn 34 more times on trial 3
+(``signoff run ... --only drc --seed S``, S = 1 to 34, 8 cores, about
+5 minutes each; a 35th was stopped and is not counted). Every draw passed.
+The shapes that trial 3 changed were taken from an XOR of its GDS with
+r37's on every layer (M1 to M6 and V1 to V5, each shape's bounding box),
+and each draw's windows from the clipped layouts that it leaves in its
+folder, a window reaching as far as the vias clipped to it:
+
+.. code-block:: text
+
+   draws of the partition's deck           35 (trial 3's own and seeds 1 to 34)
+   windows read at least once              216 of 240
+   changed shapes inside a read window     97.0% of their area (52.2% after two
+                                           draws, 89.1% after nine, 97.0% after
+                                           eighteen and no more after 35)
+   the rest                                0.29 um2: four M6 segments at x 121.9
+                                           to 124.6 um, over the polynomial
+                                           buffer's memory, where the windows
+                                           hold no via; each of those M6 wires lies
+                                           whole in 19 to 167 of the read
+                                           windows' layouts
+   the top's draw (218 of 1088 windows)    read 29.8% of the change in
+                                           u_partition_3, 3.2% in u_partition_0
+                                           and 1.3% or less in the others, none
+                                           of the rest
+
+The draws favour some windows: 24 were never drawn in 35, most of them in the
+two columns over the code memory at the left edge. Whether the deck judges a wire that a window
+holds whole beyond the window's own extent was not read, so those four M6
+segments count as not read by the deck; sign-off's routing check, which
+reads every net of the die, found nothing there.
 
 What failed and what changes
 ----------------------------

@@ -123,9 +123,15 @@ flat timing's port reference lies 18.8 ps before the top's own there
 (runs/r37 record). The trial of a metal-only change (r38) was
 judged by sign-off's checks on the partition, by the top's slack and
 clock checks with the changed partition's views and by flat timing, all
-at r37's figures; the top's DRC and LVS with the changed GDS were not run,
-and the DRC deck read 48 of the partition's 240 windows (sign-off's
-routing check reads the whole die).
+at r37's figures, and by the top's DRC, LVS and macro checks on a top GDS
+streamed with the changed partition (all passed). Sign-off's DRC deck reads
+a sample of windows: 35 draws on the changed partition, all passing, read
+97.0% of the changed shapes' area; four M6 segments over the polynomial
+buffer's memory (0.29 um2) lie in no draw's windows, and only the routing
+check, which reads the whole die, has judged them.
+`make views-corners` (each level's views faster at FF than TT than SS, with
+its fault case) was added after release 1.2 and ran on r37's views; it is
+a step of the next `make signoff`, not of r37's.
 The memories' timing, power and IR figures rest on a typical-only model.
 
 Sign-off is the machine's `signoff` command. Where this README or runs/ give
