@@ -89,7 +89,7 @@ residual output        partition ``s_res_valid_reg s_res_ok_reg``             26
                                  ``s_res_lane* s_res_bin* s_res_phase*``                         ``s_res_bin* s_res_phase*``
 residual forward       partition ``s_res_fwd_*``                              26    spine edge   ``s_res_fwd_*``
 records output         partition ``s_meas_valid_reg s_meas_data*``            65    spine edge   ``s_meas_valid s_meas_data*``
-records skid           partition ``s_meas_fwd_* o_meas_ready_reg``            130   spine edge   ``s_meas_fwd_valid s_meas_fwd_data*``
+records skid           partition ``s_meas_fwd_* o_meas_ready_reg``            131   spine edge   ``s_meas_fwd_valid s_meas_fwd_data*``
                                  ``u_measurement_fifo.u_outer_skid.*``                           ``o_meas_ready``
 configuration forward  partition ``o_cfg_req_*``                              50    spine edge   ``o_cfg_req_*``
 configuration response partition ``s_cfg_resp_*``                             34    spine edge   ``s_cfg_resp_*``

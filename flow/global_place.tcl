@@ -13,8 +13,8 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1
-# The top's stations stay where the placer puts them: holding them to thirds
-# of the spine made the second placement diverge (GPL-0305)
+# Partition stations into their bus plan regions. The top has no regions
+# here, since the floorplan stage placed and fixed its stations.
 if {[info exists station_regions]} {
     source $flow_dir/stations.tcl
 }

@@ -2,8 +2,9 @@
 // RATE_LOAD) are written in the cycle of their event, and dropped if the FIFO
 // is full at the start of that cycle. After each real dump a sequencer walks
 // the lanes' dump registers, slot by slot as PROMPT, EARLY, LATE, and writes
-// one record in every cycle without an event record, until the next epoch
-// entry drops what is left. The outer partition's stream passes a skid station.
+// one record in a cycle without an event record while at least three entries
+// are free, until the next epoch entry drops what is left. The outer
+// partition's stream passes a skid station.
 module measurement_fifo #(
   parameter int LANES = 8
 ) (
@@ -129,9 +130,12 @@ module measurement_fifo #(
   end
 
   // Decisions use the occupancy at the start of the cycle, so meas_ready
-  // only steers the shift and never the choice to write or drop.
+  // only steers the shift and never the choice to write or drop. Correlation
+  // records enter only while three entries are free, so that the two event
+  // records that can arrive in one cycle find room while the receiver keeps
+  // taking records, even though the merge takes one record in four cycles.
   assign stale_drop = epoch_event && pending != '0;
-  assign push_first = !filled[DEPTH-1] && (event_count != 2'd0 || pending != '0);
+  assign push_first = event_count != 2'd0 ? !filled[DEPTH-1] : pending != '0 && !filled[DEPTH-3];
   assign push_second = !filled[DEPTH-2] && event_count >= 2'd2;
   assign event_drops = event_count - {1'b0, push_first && event_count != 2'd0}
                        - {1'b0, push_second};
