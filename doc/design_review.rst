@@ -117,7 +117,11 @@ work had begun.
      - ``meas_ready`` held low past the FIFO depth loses records with no rule.
      - minor
      - Whole records are dropped and counted, and the next record is flagged.
-     - Bench run ``backpressure``: ``meas_ready`` low for two epochs.
+       Correlation records enter the FIFO only while three entries are free,
+       so records are dropped only when ``meas_ready`` has held the stream back.
+     - Bench run ``backpressure``: ``meas_ready`` low for two epochs. Bench
+       run ``corrections``: host corrections that load during the record burst
+       with ``meas_ready`` high lose no record.
    * - R13
      - An ICG with SE or ENA held at 1 passes no edge in OpenSTA, so shift
        paths behind the lane clock gates go unrepaired in the flow.

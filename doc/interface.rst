@@ -35,11 +35,13 @@ The AXI4-Lite ports are ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``,
 
 The slave handles one request at a time. It takes a write when both
 ``AWVALID`` and ``WVALID`` are high, and asserts ``AWREADY`` and ``WREADY``
-together. When a write and a read are both waiting in the same cycle, the
-write goes first. A write with ``WSTRB`` other than ``4'hF`` changes nothing
-and answers SLVERR. Addresses are byte addresses of 32-bit registers, and
+together. When the slave is idle and a write and a read are both waiting,
+the write goes first. A write with ``WSTRB`` other than ``4'hF`` changes
+nothing and answers SLVERR. A write to a read-only register changes nothing
+and answers OKAY. Addresses are byte addresses of 32-bit registers, and
 bits [1:0] are ignored. An address that holds no register answers SLVERR,
-and a read of one returns 0.
+and a read of one returns 0. Outside an AXI reset, ``BVALID`` or ``RVALID``
+rises within 20 ``clk_axi`` cycles of the address handshake.
 
 Address map
 -----------
@@ -60,19 +62,20 @@ Partition *p* serves ``0x2000 x (p + 1)`` plus the offsets below.
 Top registers
 ~~~~~~~~~~~~~
 
-====== ===================== ==== ======= =========================================================
-Offset Name                  Type Reset   Function
-====== ===================== ==== ======= =========================================================
+====== ===================== ==== ========== =========================================================
+Offset Name                  Type Reset      Function
+====== ===================== ==== ========== =========================================================
 0x00   ``ID``                RO   0x43544501 block identifier
-0x04   ``CONTROL``           WO   0       bit 0 START, bit 1 SWAP; reads 0
-0x08   ``STATUS``            RO   0       bit 0 ARMED, bit 1 RUNNING, bit 2 SWAP_PENDING, bit 3 STARTING
-0x0C   ``REPLAY_START_TIME`` RO   0       timebase in the cycle when word 0 was accepted at the port
-0x10   ``TIMEBASE``          RO   0       timebase when the read was served
-0x14   ``DRIFT_GAIN``        RW   64      bits [8:0], Q8 loop gain (256 = 1.0); values above 256 read back as written
-0x18   ``DRIFT_CARRIER``     RW   0       Dc, 24-bit signed, sign-extended on read; a write sets it and broadcasts
-0x1C   ``DRIFT_CODE``        RO   0       Dk, 16-bit signed, sign-extended
-0x20   ``SAMPLE_COUNT``      RO   0       sample words accepted since word 0
-====== ===================== ==== ======= =========================================================
+0x04   ``CONTROL``           WO   0          bit 0 START, bit 1 SWAP; reads 0
+0x08   ``STATUS``            RO   0          bit 0 ARMED, bit 1 RUNNING, bit 2 SWAP_PENDING, bit 3 STARTING
+0x0C   ``REPLAY_START_TIME`` RO   0          timebase in the cycle when word 0 was accepted at the port
+0x10   ``TIMEBASE``          RO   0          timebase when the read was served
+0x14   ``DRIFT_GAIN``        RW   64         bits [8:0], Q8 loop gain (256 = 1.0); values above 256 read back as written
+0x18   ``DRIFT_CARRIER``     RW   0          Dc, 24-bit signed, sign-extended on read; a write sets it and broadcasts, and every lane
+                                             loads it 8 ``clk`` cycles after the cycle of the write's AW and W handshake
+0x1C   ``DRIFT_CODE``        RO   0          Dk, 16-bit signed, sign-extended
+0x20   ``SAMPLE_COUNT``      RO   0          sample words accepted since word 0
+====== ===================== ==== ========== =========================================================
 
 Writing 1 to START starts the start sequence (see `Replay start`_). Writing
 1 to SWAP marks a polynomial bank swap pending; it is carried by the next
@@ -88,10 +91,10 @@ Offset         Name                  Type Reset Function
 ============== ===================== ==== ===== ==================================================
 0x0000-0x0FFF  code memory           RW   none  word *w* at 16 *w*, 32-bit part *q* at +4 *q*
 0x1000-0x11FF  polynomial buffer     RW   none  word *a* at 0x1000 + 8 *a*, low half +0, high half +4
-0x1800         ``CHANNEL_ENABLE``    RW   0     bit *s* enables lane slot *s* for the drift estimate
+0x1800         ``CHANNEL_ENABLE``    RW   0     bit *s* enables lane slot *s* for the drift estimate; bits at or above ``LANES`` read 0
 0x1804         ``THRESHOLD``         RW   0     bits [19:0], minimum FFT peak magnitude
 0x1808         ``DROP_COUNT``        RO   0     records dropped by this partition, 16 bits, wraps
-0x180C         ``LANE_STATUS``       RO   0     bits [7:0] code underrun, sticky per lane; bit 8 active bank
+0x180C         ``LANE_STATUS``       RO   0     bits [7:0] code underrun, sticky per lane until START or ``rst_n``; bit 8 active bank
 0x1810         ``STRAPS``            RO         bits [1:0] ``strap_id``, bit 2 ``strap_outer``, bits [7:4] ``LANES``
 0x1900+16 *s*  ``CARRIER_PHASE0``    RW   0     start carrier phase of lane *s*
 0x1904+16 *s*  ``CODE_CHIP0``        RW   0     bits [11:0], start chip index (below 4,092) of lane *s*
@@ -99,7 +102,9 @@ Offset         Name                  Type Reset Function
 ============== ===================== ==== ===== ==================================================
 
 Lane slot *s* of partition *p* is channel 8 *p* + *s*. Registers of lane
-slots at or above ``LANES`` answer SLVERR.
+slots at or above ``LANES`` answer SLVERR, and a read of one returns 0. The
+code memory and the polynomial buffer are read and written in full whatever
+``LANES`` is.
 
 The code memory holds eight lanes' codes of 4,092 chips, 32 words of 128
 chips each. Lane slot *s* uses words 32 *s* to 32 *s* + 31; chip *i* is bit
@@ -123,7 +128,8 @@ another word's address is used as it stands (R9).
 A read returns the addressed part of the memory word, never the holding
 register. A read between two part writes of the same word returns the old
 content of the word. The polynomial buffer works the same way with two
-halves: the high half (+4) writes the word.
+halves: the high half (+4) writes the word. ``rst_n`` leaves the holding
+registers as they are.
 
 Measurement records
 -------------------
@@ -152,9 +158,15 @@ enters its lanes: EPOCH for *k* + 1, then PROMPT, EARLY and LATE for lane
 slot 0 of epoch *k*, then for slot 1, and so on. The EPOCH record of epoch
 0 comes alone. A RESIDUAL record is written in the cycle the residual
 leaves, and a RATE_LOAD record in the cycle a correction reaches the rate
-registers. They go ahead of any correlation record still waiting. The order
-among partitions at ``meas_data`` is free: the top merges the four streams
-round-robin.
+registers. They go ahead of any correlation record still waiting. Every
+correction writes a RATE_LOAD record, whether or not a replay is running.
+The order among partitions at ``meas_data`` is free: the top merges the four
+streams round-robin.
+
+``meas_valid`` stays high and ``meas_data`` steady until ``meas_ready``
+takes the record. The partitions' record buses work the same way. While
+``meas_ready`` stays high, no record is dropped, and every record leaves
+within 128 cycles of being written.
 
 The correlation records of epoch *k* wait in the lanes' dump registers.
 Those still waiting when the first word of epoch *k* + 2 enters the lanes
@@ -171,11 +183,16 @@ loads every lane's phases from ``CARRIER_PHASE0``, ``CODE_CHIP0`` and
 ``CODE_FRACTION0``, clears the accumulators, the epoch count and its copy of
 the correction (D = 0), selects bank 0, evaluates P(0) for every lane and
 fetches each lane's first two code words. The drift estimate Dc and Dk is
-cleared at the same time. STARTING is set for 160 cycles, and ARMED then
-rises. The first sample word accepted while ARMED is word 0 of the replay:
-ARMED falls, RUNNING rises, ``REPLAY_START_TIME`` is latched and epoch 0
-begins. Words before that are dropped and not counted. A START during a
-replay begins a new one.
+cleared at the same time. START also clears RUNNING, ARMED and
+``SAMPLE_COUNT`` and drops a swap pending from an earlier write.
+``REPLAY_START_TIME`` keeps its value until word 0. STARTING is set for 160
+cycles, and ARMED then rises. The first sample word accepted while ARMED is
+word 0 of the replay: ARMED falls, RUNNING rises, ``REPLAY_START_TIME`` is
+latched and epoch 0 begins. Words before that are dropped and not counted.
+A START during a replay begins a new one. Records of the old replay that are
+still under way when START acts come out ahead of the new replay's records
+or not at all, and no correction of the old replay reaches the lanes after
+START.
 
 A lane's code rate must stay below 0.375 chips a sample (three chips a
 cycle). Above it, the lane's word fetches can fall behind, and its
@@ -187,8 +204,9 @@ Resets
 ============= ======================= ===================================================================
 Reset         Minimum length          Effect alone
 ============= ======================= ===================================================================
-``rst_n``     16 ``clk`` cycles       core and partitions reset; replay, timebase, drift estimate, FIFOs
-                                      and partition registers cleared; memories keep their contents;
+``rst_n``     16 ``clk`` cycles       core and partitions reset; replay, timebase, drift estimate and FIFOs
+                                      cleared; top and partition registers return to their reset values;
+                                      memories keep their contents;
                                       samples dropped uncounted and ``meas_valid`` low; the AXI slave
                                       keeps running and answers SLVERR for every request it cannot
                                       complete
@@ -203,8 +221,7 @@ and the lane input register). Counting the first ``clk`` edge that samples
 ``rst_n`` high as edge 1, the core leaves reset on edge 7 and serves
 samples, records and AXI requests from the cycle after it, and it enters
 reset the same number of edges after the first edge that samples ``rst_n``
-low. The timebase reads 0 in the cycle after edge 6 or 7 and counts from
-there, the same in every partition. The AXI slave leaves reset on the
+low. The timebase reads 0 in the cycle after edge 7 and counts from there, the same in every partition. The AXI slave leaves reset on the
 second ``clk_axi`` edge that samples ``axi_rst_n`` high. The minimum lengths cover the longest
 configuration round trip, 40 ``clk`` cycles, and every pipeline and
 handshake that each reset clears.
@@ -220,11 +237,15 @@ to the code memory                          when *n* mod 4 is 0, and is used onl
                                             room. Configuration accesses use the cycles with *n* mod 4 not 0,
                                             so each waits at most one cycle. A lane that already holds a word
                                             keeps its copy; a write reaches it at its next fetch of that word.
+                                            A lane fetches word *w* + 1 in one of its slots after it starts to
+                                            use word *w* and before it needs *w* + 1.
 code memory holding register                see `Code memory writes`_
 polynomial bank swap and evaluation         The swap takes effect on the first word of an epoch, before the
                                             evaluation of that epoch starts, so an evaluation reads one bank
                                             only. The host writes the inactive bank. A write to the active
                                             bank reaches the next evaluation that reads that word after it.
+                                            P(*k* + 1) is read from the bank within 80 cycles after the first
+                                            word of epoch *k* enters the lanes.
 read and write of one address of a          The read returns the old word. The design never does this: the
 two-port memory in one cycle                sub-integration buffer is written in the first four cycles of an
                                             epoch and read from the eighth, and configuration reads of the
@@ -237,6 +258,11 @@ AXI request open when ``axi_rst_n`` asserts No response is given. The core finis
                                             later request.
 correction and epoch reload in one cycle    The rate register loads P(*k*) of the new epoch plus the new
                                             correction.
+host write of ``DRIFT_CARRIER`` and a drift When both reach Dc in the same cycle, the written value is kept and
+filter update                               the update is lost. Otherwise they apply in the order in which they
+                                            reach Dc.
+write of ``DRIFT_GAIN``, ``CHANNEL_ENABLE`` The step uses the old value or the new one.
+or ``THRESHOLD`` during a residual step
 =========================================== ===================================================================
 
 Partition ports
@@ -289,6 +315,14 @@ to get the residual frequency, so no partition output is a constant. ``strap_id`
 (``u_partition_1``, then ``u_partition_0``) and the east chain
 (``u_partition_2``, then ``u_partition_3``), and ties the unused outer
 inputs of the outer partitions to 0.
+
+``s_smp_reset`` carries the core reset as a level. The partition leaves
+reset on the third ``clk`` edge that samples it low (the second when
+``strap_outer`` is 1), and its timebase reads 0 in the cycle after that
+edge. ``s_smp_start`` is a one-cycle pulse with ``s_smp_valid`` low.
+``s_smp_epoch`` marks word 0 and every 512th word, and ``s_smp_swap`` marks
+the epoch word that carries a swap. ``s_corr_valid`` is a one-cycle pulse
+with Dc on ``s_corr_carrier`` and Dk on ``s_corr_code``.
 
 A configuration request is a one-cycle pulse of ``s_cfg_req_valid``. A
 partition serves it when address bits [15:13] equal ``strap_id`` + 1, and
