@@ -48,6 +48,6 @@ module skid_station #(
     end
   end
 
-  closed_in_reset : assert property (@(posedge clk) rst && $past(rst) |-> !in_ready);
+  closed_in_reset : assert property (@(posedge clk) !(rst && $past(rst) && in_ready));
 
 endmodule
