@@ -788,4 +788,12 @@ equivalence with induction on one global clock):
   accumulators to the dump registers and the dump outputs are plain wires.
 
 No unit's state, pipeline or memory use changed, so the architecture did
-not change. The RTL is frozen again at commit ``1733e19``.
+not change.
+
+The freeze was reopened again after release 1.2 for two faults of the
+measurement record path. The partition's FIFO now takes a correlation
+record only while three of its entries are free, so that an event record
+is dropped only when ``meas_ready`` has held the stream back, and the skid
+station for the outer partition's records keeps its ready output low in
+reset. The skid station gained one flop, and no other unit changed. The
+RTL is frozen again at commit ``e5a6513``.
