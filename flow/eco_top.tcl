@@ -11,10 +11,17 @@
 # (RSZ-0064). So each scan output gets the delay cell that best meets the
 # flow's bound while keeping the SS setup floor below.
 #
-# The floor is measured before the new cell's nets are routed, which then
-# cost up to 18 ps of setup (r25: 25.3 ps here, 7.0 ps after routing).
+# The floor is measured against the top's own reference before the new
+# cell's nets are routed. Routing then costs up to 18 ps of setup (r25: 25.3
+# ps here, 7.0 ps after routing), and at SS flat timing's reference takes
+# clk's falling edge at a partition register behind two clock gates, up to
+# 22 ps earlier than the top's own (r39: scan_out[5] met by 20.1 ps at the
+# top alone and missed by 1.6 ps flat). The floor covers both, with 10 ps
+# to spare. A port whose setup lies below it before any cell is added keeps
+# no delay cell. Its flat hold in shift at FF then loses what the cell gave:
+# r39's cells gave 4 to 11 ps there, and flat timing read 29 to 35 ps of hold.
 
-set scan_out_setup_floor 30.0
+set scan_out_setup_floor 50.0
 set scan_out_delay_cells {
     BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
     HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
