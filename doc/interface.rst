@@ -153,20 +153,21 @@ Stamps come from a timebase that counts ``clk`` cycles from the release of
 the core reset. Each partition keeps a copy that reads the same as the
 top's in every cycle.
 
-Each partition writes, in this order, when the first word of epoch *k* + 1
-enters its lanes: EPOCH for *k* + 1, then PROMPT, EARLY and LATE for lane
-slot 0 of epoch *k*, then for slot 1, and so on. The EPOCH record of epoch
-0 comes alone. A RESIDUAL record is written in the cycle the residual
-leaves, and a RATE_LOAD record in the cycle a correction reaches the rate
-registers. They go ahead of any correlation record still waiting. Every
+When the first word of epoch *k* + 1 enters its lanes, each partition
+writes EPOCH for *k* + 1, and then, in cycles in which it writes no other
+record, PROMPT, EARLY and LATE for lane slot 0 of epoch *k*, then for slot
+1, and so on. The EPOCH record of epoch 0 comes alone. A RESIDUAL record
+is written in the cycle the residual leaves, and a RATE_LOAD record in the
+cycle a correction reaches the rate registers. They go ahead of any correlation record still waiting. Every
 correction writes a RATE_LOAD record, whether or not a replay is running.
 The order among partitions at ``meas_data`` is free: the top merges the four
 streams round-robin.
 
 ``meas_valid`` stays high and ``meas_data`` steady until ``meas_ready``
 takes the record. The partitions' record buses work the same way. While
-``meas_ready`` stays high, no record is dropped, and every record leaves
-within 128 cycles of being written.
+``meas_ready`` stays high, no record is dropped, and every EPOCH, RESIDUAL
+or RATE_LOAD record leaves within 128 cycles of the cycle that its stamp
+names.
 
 The correlation records of epoch *k* wait in the lanes' dump registers.
 Those still waiting when the first word of epoch *k* + 2 enters the lanes

@@ -102,10 +102,11 @@ four places and every lane sees the same word in the same cycle.
 
 Every 512 sample words form one epoch of 1 ms (4,096 samples at 4.096 Msps).
 When the first word of epoch *k* + 1 enters the lanes, each lane's early,
-prompt and late correlations of epoch *k* are latched, written as
-measurement records, and the prompt values are stored in the
-sub-integration buffer. The evaluator then computes the rates for epoch
-*k* + 2. Every 4 epochs one lane slot of every partition gets a 32-point
+prompt and late correlations of epoch *k* are latched into its dump
+registers, from which they are written as measurement records in cycles
+in which the partition writes no other record, and the prompt values are
+stored in the sub-integration buffer. The evaluator then computes the
+rates for epoch *k* + 2. Every 4 epochs one lane slot of every partition gets a 32-point
 FFT over its last 32 prompt sub-integrations. The four residuals (one per
 partition, same lane slot, same cycle) go to the drift estimator in the
 top, whose new correction is broadcast back to every lane.
