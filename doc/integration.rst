@@ -26,26 +26,26 @@ after ``clk``.
 Inside the block the top's tree is balanced to the partitions' trees at SS
 and at FF, and ``clk_axi``'s registers to ``clk``'s at both corners.
 Flat timing (``make flat-timing``) reports the insertion delay of ``clk``
-from the port to every register of both levels. For r37, the run that
-signs off release 1.2:
+from the port to every register of both levels. For r40, the run that
+signs off the current design's top on r39's partition:
 
 ============== ================= ================= ==========
 Registers      SS mean, ps       FF mean, ps       Clock pin
                                                    SS / FF, ps
 ============== ================= ================= ==========
-top            565 (547 to 579)  335 (318 to 348)
-u_partition_0  572 (535 to 635)  342 (312 to 387)  217 / 125
-u_partition_1  573 (537 to 636)  337 (308 to 382)  218 / 121
-u_partition_2  572 (535 to 634)  336 (306 to 381)  217 / 120
-u_partition_3  572 (535 to 634)  341 (312 to 386)  216 / 125
-all            572 (535 to 636)  339 (306 to 387)
+top            527 (507 to 541)  314 (294 to 329)
+u_partition_0  526 (483 to 592)  320 (283 to 364)  174 / 107
+u_partition_1  527 (484 to 592)  316 (278 to 360)  175 / 102
+u_partition_2  525 (482 to 591)  314 (277 to 358)  174 / 101
+u_partition_3  525 (482 to 591)  319 (282 to 363)  173 / 106
+all            526 (482 to 592)  317 (277 to 364)
 ============== ================= ================= ==========
 
 The ranges are the earliest and latest register, and a partition's clock
 pin is read at its first load inside. The branches to the outer partitions
 cross the inner ones straight on M6. The clock tree stage prices those
 crossings as routed and trims the branches at SS and FF together, so the
-four clock pins lie within 2.0 ps of each other at SS and 5.8 ps at FF (r37)
+four clock pins lie within 2.2 ps of each other at SS and 6.1 ps at FF (r40)
 (outer pins later at FF), since the trim buffers and the crossing wire
 scale differently between the corners. The chip sees only the ports, so
 this skew is the block's own, and flat timing covers it in both modes
@@ -107,10 +107,10 @@ over every M9 strap of its rail. The feed points that sign-off uses are
 generated from the grid into ``signoff/tracking_engine.bumps.toml``.
 
 The static IR drop budget is 3% per rail, shared as 0.5% inside a partition
-and 2.5% in the top, with 2.5 mW taken for each of the 12 memories. r37
-measured 0.41% (VDD) and 0.35% (VSS) in the partition and 1.31% (VDD) and
-0.85% (VSS) in the top (r34: the same to the second decimal). The drops add, so the chip may add at most
-3% - 1.31% - 0.41% = 1.28% on VDD and 3% - 0.85% - 0.35% = 1.80% on VSS
+and 2.5% in the top, with 2.5 mW taken for each of the 12 memories. r40
+measured 0.37% (VDD) and 0.32% (VSS) in the partition and 1.31% (VDD) and
+0.85% (VSS) in the top. The drops add, so the chip may add at most
+3% - 1.31% - 0.37% = 1.32% on VDD and 3% - 0.85% - 0.32% = 1.83% on VSS
 up to the bumps. The memories' Liberty has a typical
 view only, so these figures are estimates.
 
@@ -156,13 +156,13 @@ every port in scan shift            either    5 ns in and out
 
 Budgets count from the mean clock arrival at the block's registers. The
 block's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
-4 fF on each output. Sign-off of r37 met every budget with 19.0 ps of
-setup and 9.7 ps of hold slack or more, at all three corners, and flat
-timing of r37, whose reference for the ports is the mean over every
-register of both levels, met them with 0.2 ps and 8.8 ps (r34: 8.1 and
-9.0 ps). The worst setup port in flat timing is ``scan_out[6]``, from a
-chain's lockup latch in functional mode, where the port is read by
-nothing; its delay cell takes part of its functional setup budget. The partition's own
+4 fF on each output. Sign-off of r40 met every budget with 46.2 ps of
+setup and 10.0 ps of hold slack or more, at all three corners, and flat
+timing of r40, whose reference for the ports is a register near the mean
+over every register of both levels, met the top's endpoints with 33.0 ps
+and 10.0 ps. The ports nearest their setup budget in flat timing are the
+``scan_out`` ports, from each chain's lockup latch in functional mode,
+where the port is read by nothing. The partition's own
 budgets, which compose across its four placements, are in the plan and in
 the hand-off's budget table.
 
@@ -191,13 +191,13 @@ Cell                       Count Area (um2)
 group                      15    1.779
 ========================== ===== ============
 
-At each level (r37, ``make spare-report``):
+At each level (r40, ``make spare-report``):
 
 =========== ====== ===== ============= ============ =====================
 Level       Groups Cells Area          Spare flops  Share of logic area
 =========== ====== ===== ============= ============ =====================
-partition   47     705   83.6 um2      94           0.86% (of 9,742.0 um2)
-top         23     345   40.9 um2      46           3.58% (of 1,141.6 um2)
+partition   47     705   83.6 um2      94           0.86% (of 9,750.2 um2)
+top         23     345   40.9 um2      46           3.59% (of 1,138.7 um2)
 =========== ====== ===== ============= ============ =====================
 
 Each of the four partition placements holds the partition's 47 groups,
@@ -224,7 +224,7 @@ Views
 bump feed points are the one generated file that is committed
 (``signoff/tracking_engine.bumps.toml``), and sign-off's ``rebuilt`` check
 compares it with the copy that ``make bumps-top`` builds. The views below
-were last collected by r37's ``make signoff`` (commit ``07d3abf``).
+were last collected by r40's ``make signoff`` (commit ``d5f454d``).
 
 =============================== ===================================== =================
 View                            File                                  Made by
@@ -248,7 +248,7 @@ loaded, the fast view would get the slow corner's clock-to-output (622.5 ps
 in place of about 350 ps at ``o_cfg_req_addr[0]``), and the top would read
 hold from a partition that is too slow. ``make views-corners`` checks that
 every delay arc of each level's views is faster at FF than at TT and at TT
-than at SS; r37's views pass it. The kit's extraction rules
+than at SS; r40's views pass it. The kit's extraction rules
 describe one corner, so one SPEF a level serves all three corners and is
 copied under each corner's name. The partition's SPEF is read once for each
 of the four instances, with ``read_spef -path u_partition_N``.

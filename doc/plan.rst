@@ -28,10 +28,10 @@ top       ``tracking_engine``    one                                           a
 ========= ====================== ============================================= ================= ========
 
 The statement of work estimates 26,000 cells a partition and 14,000 for the
-top, about 118,000 in all. Synthesis gives 50,371 cells a partition with
-``LANES`` = 6 and 6,066 for the top's own logic (r34), within the
+top, about 118,000 in all. Synthesis gives 50,673 cells a partition with
+``LANES`` = 6 and 6,066 for the top's own logic (r39), within the
 specification's ceiling of 52,000 for the partition, which sign-off holds as
-a goal. Sign-off counts 207,509 cells over both levels (r34), about 1.8
+a goal. Sign-off counts 208,717 cells over both levels (r40), about 1.8
 times the estimate. Release 1.0 synthesized to 63,848 and 6,677 (r28); the cells that
 synthesis then counted but the layout did not need, and the changes that
 removed them, are under `RTL freeze`_ and in the r32 record. The lane is
@@ -648,15 +648,15 @@ and a register-level fix touches neither.
 Level       Groups Of which grid/coverage/units Cells and area            Share of logic area
 =========== ====== ============================ ========================= ==================
 partition   47     39 / 0 / 8                   705 cells, 83.6 um2       0.86%
-top         23     12 / 5 / 6                   345 cells, 40.9 um2       3.58%
+top         23     12 / 5 / 6                   345 cells, 40.9 um2       3.59%
 =========== ====== ============================ ========================= ==================
 
-These are r37's figures (``make spare-report``): against 9,742.0 um2 of
-routed logic in the partition and 1,141.6 um2 in the top. Within 30 um of
-its centre, the configuration endpoint has 18 spare flops and 112 spare
-gates, the measurement FIFO 17 and 97, the register block 17 and 104, and
+These are r40's figures (``make spare-report``): against 9,750.2 um2 of
+routed logic in the partition and 1,138.7 um2 in the top. Within 30 um of
+its centre, the configuration endpoint has 16 spare flops and 98 spare
+gates, the measurement FIFO 20 and 106, the register block 17 and 104, and
 the drift estimator 18 and 108. The farthest logic cell from a complete
-group is 17.8 um away in the partition and 18.7 um in the spine.
+group is 17.4 um away in the partition and 18.6 um in the spine.
 
 The top's share is larger, because a spine 36 um wide and 161 um tall
 needs a column of groups however little logic it holds, and the register

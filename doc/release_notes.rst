@@ -1,6 +1,27 @@
 Carrier tracking engine: release notes
 ======================================
 
+Known faults of release 1.2
+---------------------------
+
+Both are in the partition's measurement record path, and both are mended
+in the RTL frozen at ``e5a6513``, which no release holds yet (README,
+Status).
+
+- A host correction's RATE_LOAD record can be dropped while ``meas_ready``
+  stays high. The partition's FIFO let correlation records take its last
+  entries, so an EPOCH, RESIDUAL or RATE_LOAD record written during the
+  record burst after an epoch word could find it full. Host corrections
+  that load during that burst lose their RATE_LOAD record in some or all
+  partitions, with ``DROP_COUNT`` raised and bit 60 on the next record.
+  The mend lets correlation records in only while three entries are free.
+- The partition's ``o_meas_ready`` is high during its reset, so a record
+  offered to a partition in reset is taken and lost. In the assembled
+  engine both partitions of a pair leave reset in the same cycle and the
+  outer one offers nothing then, so this shows only at the hardened
+  partition's own ports. The mend holds the records skid station's ready
+  low in reset.
+
 Release 1.2
 -----------
 

@@ -57,6 +57,9 @@ r37   partition  make signoff, release 1.2    sign-off         +12.6     0      
 r37   top        make signoff, release 1.2    flat timing      +0.2      0         +8.8      0        0     die 632.0 x 161.5
 r38   partition  metal-only trial 2 on r37    sign-off checks  +12.6     0         +8.4      0        1     8 nets rerouted, base kept
 r38   partition  trial 3, one obstruction     sign-off checks  +12.6     0         +8.4      0        0     flat +0.2 / +8.8 ps
+r39   partition  make signoff, record path    sign-off         +16.0     0         +9.1      0        0     9,834 um2 placed, 54.2%
+r39   top        make signoff, record path    flat timing      -1.6      -1.6      +9.1      0        0     die 632.0 x 161.5
+r40   top        ECO again: scan_out floor 50 flat timing      +22.8     0         +9.1      0        0     die 632.0 x 161.5, r39 inside
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
@@ -84,12 +87,17 @@ clock branch step <r30_clean_signoff.rst>`_. `r31: why two builds differed
 <r31_repeatability.rst>`_. `r32: area recovery <r32_area_recovery.rst>`_. `r33: the top's
 synthesis settings on r32's partition <r33_top_on_r32.rst>`_. `r34: make signoff of the
 area recovery, release 1.1 <r34_clean_signoff.rst>`_. `r35: hold margins from the
-extracted result <r35_hold_margins.rst>`_. Slack is the flow's final report at r11,
+extracted result <r35_hold_margins.rst>`_. `r37: make signoff of release 1.2
+<r37_clean_signoff.rst>`_. `r38: a metal-only trial <r38_metal_only_trial.rst>`_.
+`r39: make signoff of the mended record path <r39_clean_signoff.rst>`_.
+`r40: the top's ECO again with a new scan_out floor
+<r40_top_scan_out_floor.rst>`_. Slack is the flow's final report at r11,
 sign-off's at r12, r14 to r17, r21 (partition) and r22, the flow's global
 route report at r18 and r20, the clock tree stage's report at r19, the
 flow's final report at r21 (top), flat timing at r23 to r25 (top) (setup
 at SS in func, hold at FF in scan_shift), and flat timing over both modes
-at r27, r28, r30, r34 and r35 (top). The partition rows of r28, r30, r32 and r34 are sign-off's. r29 is an
+at r27, r28, r30, r34, r35, r37, r39 and r40 (top). The partition rows of r28, r30, r32, r34,
+r37 and r39 are sign-off's. r29 is an
 experiment on the partition's clock tree views: its slack is the flow's
 global route report, whose FF hold is the flow's own ``scan_out`` bound
 before the ECO stage (its figure is the routed spread of the partitions'
