@@ -101,4 +101,41 @@ Every own check passed with r39's figures, but for the top's cells (the
 SLVT share 2.6% of 7,915 logic cells; the spare check's spine coverage
 7,302 logic cells, farthest 18.6 um from a complete group).
 
+Second bench of the top
+-----------------------
+
+Top mutants 5 (``rtl/measurement_fifo.sv:178``, ``lost`` stuck at 0 in
+``lost || stale_drop``) and 23 (``REPLAY_START_TIME`` bit 16 stuck at 0)
+survive the main bench, whose twelve runs are all taken: since the mend no
+run drops an event record, and no run starts a replay after timebase
+2^16. ``tests/extra/record_flags_tb.sv`` is a second bench of the top,
+listed under ``[[extra_bench]]`` in ``signoff/tracking_engine.toml``. Its
+run ``lost_flag`` holds ``meas_ready`` low before an epoch word and writes
+24 host corrections, so that the FIFO is full of event records and later
+RATE_LOAD records are dropped, and raises ``meas_ready`` before any
+correlation record goes stale; it checks ``DROP_COUNT`` and that bit 60 is
+set on the first record after the drop and on no other. Its run
+``start_time`` starts a replay 70,000 cycles after reset and checks all 32
+bits of ``REPLAY_START_TIME`` and the EPOCH 0 stamps against it. Both runs
+pass on the design (0.3 and 2.9 s). On scratch copies of the RTL with each
+mutation, ``lost_flag`` failed with four errors ("bit 60 is clear", one
+a partition) and ``start_time`` with six.
+
+The top's sign-off was run again on r40's build in the checkout of
+``d5f454d`` with the new configuration (19:29 to 20:07, ``-j 7``, beside
+r41):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 439 s
+   PASS  mutants      2 of 2 items passed, 1949 s
+         note: survivor 1 (all): rtl/code_buffer.sv:146: ... g_shift[2].bits[20] stuck at 1
+         note: survivor 92, 101, 104, 108 (control)
+   SIGNOFF PASS tracking_engine: 30 passed; not applicable: frozen, antenna, faults, record
+
+Mutants 29 of 30 (r40 before: 27) and 16 of 20; coverage 98.7% of lines
+and 97.6% of branches with both benches, 98.5% and 97.4% by the main
+bench alone, which is what binds at a release. Every figure of
+runs/signoff.csv stayed as it was.
+
 .. image:: ../doc/images/top_r40_gds.png

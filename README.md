@@ -44,6 +44,9 @@ It was laid out afresh and judged in two runs:
   ECO stage. All 23 steps passed: SIGNOFF PASS at both levels (partition
   28 checks, top 30, each with `signoff run --record` into
   [runs/signoff.csv](runs/signoff.csv)), flat timing and every own check.
+  The top's sign-off was then run again on r40's build with the second
+  bench of the top in its configuration: SIGNOFF PASS (30 checks), with
+  the same figures and 29 of 30 mutants caught in place of 27.
 
 r40 is not a build from an empty folder, and the design counts as signed
 off only once a single `make signoff` of these scripts in an empty folder
@@ -86,14 +89,16 @@ Figures below are r40's (its partition is r39's).
 | Router violations, overflow | none | 0 and 0 at both levels | r40 |
 | Bus plan | every station, pin and crossing as planned | all; 16 of 508 crossings step on M2 or M3 (at most 0.29 um of 1.0) | r40 (own check) |
 | Power | | 115.7 mW, partition 28.26 mW (sign-off's estimate at TT with the workload's activity) | r40 |
-| Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 17 of 20; top 27 of 30, 16 of 20 | r40 |
-| Coverage | 90% lines and branches | partition 98.3 / 97.3%, top 98.5 / 97.4% | r40 |
+| Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 17 of 20; top 29 of 30, 16 of 20 (with the second bench) | r40 |
+| Coverage | 90% lines and branches | partition 98.3 / 97.3%, top 98.5 / 97.4% by the main bench (98.7 / 97.6% with the second) | r40 |
 
 ## Closed and open
 
 Closed: the specification, reference model and cases; the RTL of both levels
-at full size (frozen); the self-checking bench (twelve runs) with mutants and
-coverage at both levels in CI; the four-state reset simulation in Icarus (in
+at full size (frozen); the self-checking bench (twelve runs) and a second
+bench of the top (`tests/extra/record_flags_tb.sv`: the lost-record flag
+after an event record drop, and `REPLAY_START_TIME` above 2^16), with
+mutants and coverage at both levels in CI; the four-state reset simulation in Icarus (in
 CI); constraints of both modes, with partition budgets that compose across
 every boundary in all four placements; the flow of both levels from
 synthesis to GDS, with the top's own clock branches (the outer ones guided
@@ -126,22 +131,19 @@ Open:
   passed: r39 (empty folder) failed flat timing, and r40, which passed,
   reused r39's build up to the top's extraction.
 - [signoff/pending](signoff/pending) is empty.
-- Mutant survivors, which the locked bench (twelve runs, all taken) gives
-  no room to answer with a better test. Partition: 6
-  (`rtl/measurement_fifo.sv:139`, `event_count[0]` inverted in
-  `event_count >= 2'd2`: by reasoning it changes nothing, since that
-  comparison of a 2-bit count reads only bit 1; sign-off kept it as a
-  survivor), 13 (`prediction_valid` stuck at 1 in the prediction load), 26
-  (`rtl/code_buffer.sv:121` stuck at 0 in lane 0's code buffer: set aside
-  by sign-off in r39 as changing only a memory's pins while idle, a
-  survivor in r40, where that analysis did not settle it), and control
-  mutants 95, 99 and 103 (code buffer). Top: 1 (a code buffer shifter
-  bit), 5 (`rtl/measurement_fifo.sv:178`, `lost` stuck at 0: since the
-  mend no bench run drops an event record, so the lost-record path is not
-  exercised; a test would hold `meas_ready` low for three epochs or more,
-  or have a host correction load while the FIFO is held full), 23
-  (`REPLAY_START_TIME` bit 16), and control mutants 92, 101 and 108 (code
-  buffer) and 104 (the FFT load counter).
+- Mutant survivors. Partition: 6 (`rtl/measurement_fifo.sv:139`,
+  `event_count[0]` inverted in `event_count >= 2'd2`: by reasoning it
+  changes nothing, since that comparison of a 2-bit count reads only bit 1;
+  sign-off kept it as a survivor), 13 (`prediction_valid` stuck at 1 in the
+  prediction load), 26 (`rtl/code_buffer.sv:121` stuck at 0 in lane 0's
+  code buffer: set aside by sign-off in r39 as changing only a memory's
+  pins while idle, a survivor in r40, where that analysis did not settle
+  it), and control mutants 95, 99 and 103 (code buffer). Top: 1 (a code
+  buffer shifter bit) and control mutants 92, 101 and 108 (code buffer) and
+  104 (the FFT load counter). The second bench answers the top's former
+  survivors 5 (the lost flag) and 23 (`REPLAY_START_TIME` bit 16); it is
+  not written for the others, and it counts for sign-off of the design but
+  not at a release, where the main bench alone binds.
 - The partition is still about twice its planned size (each lane about
   5,600 cells), and the whole design about 1.8 times the statement of
   work's estimate. Hold buffers and delay cells are about 5,500 a partition.
