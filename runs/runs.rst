@@ -60,6 +60,7 @@ r38   partition  trial 3, one obstruction     sign-off checks  +12.6     0      
 r39   partition  make signoff, record path    sign-off         +16.0     0         +9.1      0        0     9,834 um2 placed, 54.2%
 r39   top        make signoff, record path    flat timing      -1.6      -1.6      +9.1      0        0     die 632.0 x 161.5
 r40   top        ECO again: scan_out floor 50 flat timing      +22.8     0         +9.1      0        0     die 632.0 x 161.5, r39 inside
+r41   both       make signoff, empty folder   flat timing      +22.8     0         +9.1      0        0     = r39 partition, r40 top
 ===== ========== ============================ ================ ========= ========= ========= ======== ===== ==============================
 
 Records: `r01 and r03: partition size and LANES <r01_r03_lanes.rst>`_,
@@ -91,12 +92,13 @@ extracted result <r35_hold_margins.rst>`_. `r37: make signoff of release 1.2
 <r37_clean_signoff.rst>`_. `r38: a metal-only trial <r38_metal_only_trial.rst>`_.
 `r39: make signoff of the mended record path <r39_clean_signoff.rst>`_.
 `r40: the top's ECO again with a new scan_out floor
-<r40_top_scan_out_floor.rst>`_. Slack is the flow's final report at r11,
+<r40_top_scan_out_floor.rst>`_. `r41: make signoff of the current scripts in an
+empty folder <r41_clean_signoff.rst>`_. Slack is the flow's final report at r11,
 sign-off's at r12, r14 to r17, r21 (partition) and r22, the flow's global
 route report at r18 and r20, the clock tree stage's report at r19, the
 flow's final report at r21 (top), flat timing at r23 to r25 (top) (setup
 at SS in func, hold at FF in scan_shift), and flat timing over both modes
-at r27, r28, r30, r34, r35, r37, r39 and r40 (top). The partition rows of r28, r30, r32, r34,
+at r27, r28, r30, r34, r35, r37, r39, r40 and r41 (top). The partition rows of r28, r30, r32, r34,
 r37 and r39 are sign-off's. r29 is an
 experiment on the partition's clock tree views: its slack is the flow's
 global route report, whose FF hold is the flow's own ``scan_out`` bound

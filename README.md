@@ -29,7 +29,7 @@ record could be dropped while `meas_ready` stayed high, and the partition's
 `o_meas_ready` was high during its reset ([release notes](doc/release_notes.rst)).
 No release has been cut from it; release 1.2 still has both faults.
 
-It was laid out afresh and judged in two runs:
+It was laid out afresh and judged in three runs:
 
 - r39 ([record](runs/r39_clean_signoff.rst)): `make signoff` of `e5a6513`
   in a clean checkout with an empty build folder. SIGNOFF PASS for the
@@ -47,10 +47,13 @@ It was laid out afresh and judged in two runs:
   The top's sign-off was then run again on r40's build with the second
   bench of the top in its configuration: SIGNOFF PASS (30 checks), with
   the same figures and 29 of 30 mutants caught in place of 27.
-
-r40 is not a build from an empty folder, and the design counts as signed
-off only once a single `make signoff` of these scripts in an empty folder
-passes: see Open.
+- r41 ([record](runs/r41_clean_signoff.rst)): `make signoff` of `44d9bc1`
+  (the same RTL and scripts) in a clean checkout with an empty build
+  folder. All 23 steps passed, SIGNOFF PASS at both levels, and it
+  rebuilt r39's partition and r40's top byte for byte (GDS apart from date
+  stamps). **The current design is signed off by r41**, whose top
+  sign-off ran without the second bench, added to the configuration in
+  `c875546`; the top's sign-off with it ran on r40's identical build.
 
 **Release 1.2** is commit `f4fa66d` (RTL, constraints and scripts of
 `c76dbc5`, RTL frozen at `1733e19`), signed off by run r37
@@ -64,7 +67,7 @@ delay cells, with the function, clocks, targets and die of 1.1.
 ([record](runs/r28_clean_signoff.rst)). To build any of them, check out its
 commit and run `make signoff` in an empty build folder.
 
-Figures below are r40's (its partition is r39's).
+Figures below are r40's, which r41 repeated (its partition is r39's).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -127,9 +130,6 @@ and releases 1.0, 1.1 and 1.2 ([doc/release_notes.rst](doc/release_notes.rst)).
 
 Open:
 
-- A `make signoff` of the current scripts in an empty folder has not yet
-  passed: r39 (empty folder) failed flat timing, and r40, which passed,
-  reused r39's build up to the top's extraction.
 - [signoff/pending](signoff/pending) is empty.
 - Mutant survivors. Partition: 6 (`rtl/measurement_fifo.sv:139`,
   `event_count[0]` inverted in `event_count >= 2'd2`: by reasoning it
