@@ -78,9 +78,10 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
 
-# A second bench of the top for the record path's lost flag and the replay
-# start time above 2^16, which the main bench's runs do not reach
+# A second bench of the top for the record path's lost flag, the replay
+# start time above 2^16 and the merge's round-robin order, which the main
+# bench's runs do not reach
 [[extra_bench]]
 top = "record_flags_tb"
 files = ["tests/extra/record_flags_tb.sv"]
-plusargs = ["+test=lost_flag", "+test=start_time"]
+plusargs = ["+test=lost_flag", "+test=start_time", "+test=merge_order"]

@@ -83,3 +83,9 @@ reason = "lockup latches at the chain ends (DLLx1, transparent while clk is low)
 [[goal]]
 figure = "synth_cells"
 max = 52000
+
+# Partition bench of the residual forward path, which the top leaves partly open
+[[extra_bench]]
+top = "partition_ports_tb"
+files = ["tests/extra/partition_ports_tb.sv"]
+plusargs = ["+test=residual_forward"]

@@ -1,4 +1,5 @@
-// Lost-record flag on event-record drops, and REPLAY_START_TIME above 2^16
+// Lost-record flag on event-record drops, REPLAY_START_TIME above 2^16, and
+// the partition order of merged records
 
 // The clock and sampling delays follow +period_ns, so Verilator cannot see
 // their value when it builds the bench.
@@ -313,6 +314,7 @@ module record_flags_tb;
   bit          ready_level = 1'b1;
   logic [63:0] taken_records [4][$];
   longint      taken_cycles [4][$];
+  logic [63:0] taken_in_order [$];
 
   initial begin : measurement_monitor
     forever begin
@@ -322,6 +324,7 @@ module record_flags_tb;
       if (rst_n && meas_valid && meas_ready) begin
         taken_records[meas_data[59:58]].push_back(meas_data);
         taken_cycles[meas_data[59:58]].push_back(cycle_count);
+        taken_in_order.push_back(meas_data);
       end
     end
   end
@@ -645,13 +648,89 @@ module record_flags_tb;
     end
   endtask
 
+  // Round-robin order of the merged records
+  //
+  // meas_ready is low from 64 words before epoch 2 until every partition has
+  // written EPOCH 2 and holds the correlation records of epoch 1, which cannot
+  // go stale because the stream stops early in epoch 2. Each partition then
+  // has 1 + 3 x lanes records waiting (19 with six lanes). The top may pick
+  // the first few before the outer partitions' records, which pass one more
+  // register in the inner partition, have reached it, so the first turn of
+  // four is left out. The next 3 x lanes - 6 turns are checked (48 records
+  // with six lanes). While the order holds, each partition gives one record a
+  // turn, so by the end of the window it has given at most 4 + 3 x lanes - 6
+  // and still has at least three waiting.
+
+  task automatic test_merge_order();
+    int         per_partition;
+    int         window_start;
+    int         window_end;
+    int         first;
+    int         held_from [4];
+    logic [1:0] previous;
+    logic [1:0] current;
+    logic [3:0] partitions_seen;
+
+    power_up(20, 20);
+    read_lanes();
+    clear_polynomials();
+    per_partition = 1 + 3 * lanes;
+    window_start = 4;
+    window_end = window_start + 4 * (3 * lanes - 6);
+
+    // Epochs 0 and 1 with the receiver ready
+    ready_level = 1'b1;
+    start_engine();
+    fork
+      drive_words(2 * WORDS_PER_EPOCH + 16);
+    join_none
+    wait (words_driven >= 2 * WORDS_PER_EPOCH - 64);
+    ready_level = 1'b0;
+    wait (words_driven >= 2 * WORDS_PER_EPOCH + 16);
+    repeat (200) @(negedge clk);
+
+    // Drain with the receiver ready
+    first = taken_in_order.size();
+    for (int p = 0; p < 4; p++) held_from[p] = taken_records[p].size();
+    ready_level = 1'b1;
+    repeat (8 * per_partition + 200) @(negedge clk);
+
+    $display("NOTE: %0d records after meas_ready rose, checking records %0d to %0d",
+             taken_in_order.size() - first, window_start, window_end - 1);
+    for (int p = 0; p < 4; p++)
+      if (taken_records[p].size() - held_from[p] < per_partition)
+        report_error($sformatf("partition %0d gave %0d records after meas_ready rose, expected at least %0d",
+                               p, taken_records[p].size() - held_from[p], per_partition));
+    if (taken_in_order.size() - first < window_end) begin
+      report_error($sformatf("only %0d records after meas_ready rose, the check needs %0d",
+                             taken_in_order.size() - first, window_end));
+      return;
+    end
+
+    // Each partition number one above the last, mod 4
+    partitions_seen = '0;
+    previous = '0;
+    for (int i = window_start; i < window_end; i++) begin
+      current = taken_in_order[first + i][59:58];
+      partitions_seen[current] = 1'b1;
+      if (i > window_start && current != previous + 2'd1)
+        report_error($sformatf("record %0d after meas_ready rose is from partition %0d, expected %0d after partition %0d",
+                               i, current, previous + 2'd1, previous));
+      previous = current;
+    end
+    if (partitions_seen != 4'hF)
+      report_error($sformatf("records %0d to %0d come from partitions %b only",
+                             window_start, window_end - 1, partitions_seen));
+  endtask
+
   // Runs, one plusargs entry each (+period_ns is added to every run):
-  //   +test=lost_flag    +test=start_time [+idle_cycles=N]
+  //   +test=lost_flag    +test=start_time [+idle_cycles=N]    +test=merge_order
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     $display("NOTE: test %s", test_name);
     if (test_name == "lost_flag") test_lost_flag();
     else if (test_name == "start_time") test_start_time();
+    else if (test_name == "merge_order") test_merge_order();
     else fatal_error($sformatf("unknown test '%s'", test_name));
     finish_run();
   end
