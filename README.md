@@ -23,7 +23,8 @@ in [doc/integration.rst](doc/integration.rst). Runs and their records are in
 
 **The current design** has the RTL frozen at commit `e5a6513` and the
 constraints and scripts of commit `d5f454d`; the commits after it change
-only documents, run records and the recorded figures. It mends two faults
+only benches, sign-off configurations, documents, run records and the
+recorded figures. It mends two faults
 of release 1.2's measurement record path: a host correction's RATE_LOAD
 record could be dropped while `meas_ready` stayed high, and the partition's
 `o_meas_ready` was high during its reset ([release notes](doc/release_notes.rst)).
@@ -54,6 +55,12 @@ It was laid out afresh and judged in three runs:
   stamps). **The current design is signed off by r41**, whose top
   sign-off ran without the second bench, added to the configuration in
   `c875546`; the top's sign-off with it ran on r40's identical build.
+- Commit `71dc30c` adds the merge order run to the second bench of the top
+  and a bench of the partition alone, each listed under `[[extra_bench]]`.
+  Sign-off's function checks of both levels (lock, design, bench,
+  coverage, mutants) pass with them, with the mutant and coverage figures
+  below. A `make signoff` with them (r42) has not finished, so sign-off's
+  layout checks have not yet run on this configuration.
 
 **Release 1.2** is commit `f4fa66d` (RTL, constraints and scripts of
 `c76dbc5`, RTL frozen at `1733e19`), signed off by run r37
@@ -92,15 +99,18 @@ Figures below are r40's, which r41 repeated (its partition is r39's).
 | Router violations, overflow | none | 0 and 0 at both levels | r40 |
 | Bus plan | every station, pin and crossing as planned | all; 16 of 508 crossings step on M2 or M3 (at most 0.29 um of 1.0) | r40 (own check) |
 | Power | | 115.7 mW, partition 28.26 mW (sign-off's estimate at TT with the workload's activity) | r40 |
-| Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 17 of 20; top 29 of 30, 16 of 20 (with the second bench) | r40 |
-| Coverage | 90% lines and branches | partition 98.3 / 97.3%, top 98.5 / 97.4% by the main bench (98.7 / 97.6% with the second) | r40 |
+| Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 17 of 20; top 29 of 30, 16 of 20 (with the extra benches) | r40; function checks of `71dc30c` |
+| Coverage | 90% lines and branches | partition 98.3 / 97.3%, top 98.5 / 97.4% by the main bench (98.7 / 97.6% with the second) | r40; function checks of `71dc30c` |
 
 ## Closed and open
 
 Closed: the specification, reference model and cases; the RTL of both levels
-at full size (frozen); the self-checking bench (twelve runs) and a second
+at full size (frozen); the self-checking bench (twelve runs), a second
 bench of the top (`tests/extra/record_flags_tb.sv`: the lost-record flag
-after an event record drop, and `REPLAY_START_TIME` above 2^16), with
+after an event record drop, `REPLAY_START_TIME` above 2^16, and the
+round-robin order in which the top merges the partitions' records) and a
+bench of the partition alone (`tests/extra/partition_ports_tb.sv`: the
+residual forward register, whose lane and phase the top leaves open), with
 mutants and coverage at both levels in CI; the four-state reset simulation in Icarus (in
 CI); constraints of both modes, with partition budgets that compose across
 every boundary in all four placements; the flow of both levels from
@@ -141,9 +151,14 @@ Open:
   it), and control mutants 95, 99 and 103 (code buffer). Top: 1 (a code
   buffer shifter bit) and control mutants 92, 101 and 108 (code buffer) and
   104 (the FFT load counter). The second bench answers the top's former
-  survivors 5 (the lost flag) and 23 (`REPLAY_START_TIME` bit 16); it is
-  not written for the others, and it counts for sign-off of the design but
-  not at a release, where the main bench alone binds.
+  survivors 5 (the lost flag) and 23 (`REPLAY_START_TIME` bit 16). Neither
+  extra bench is written for the survivors above, and both count for
+  sign-off of the design but not at a release, where the main bench alone
+  binds. The two faults that the merge order and residual forward runs
+  catch (the merge's `last_grant` reset inverted, so that it serves fixed
+  priority, and the forward register's lane left unloaded) are not in
+  sign-off's draw; each was run by hand on a scratch copy of the RTL, at
+  `LANES` = 6 and 8.
 - The partition is still about twice its planned size (each lane about
   5,600 cells), and the whole design about 1.8 times the statement of
   work's estimate. Hold buffers and delay cells are about 5,500 a partition.
