@@ -59,8 +59,12 @@ It was laid out afresh and judged in three runs:
   and a bench of the partition alone, each listed under `[[extra_bench]]`.
   Sign-off's function checks of both levels (lock, design, bench,
   coverage, mutants) pass with them, with the mutant and coverage figures
-  below. A `make signoff` with them (r42) has not finished, so sign-off's
-  layout checks have not yet run on this configuration.
+  below. The RTL, constraints and scripts are r41's, and `[[extra_bench]]`
+  counts only for coverage and mutants, so sign-off's other checks read
+  what r41 judged. No single sign-off run of this configuration has given
+  a verdict: a `make signoff` of it in an empty folder (r42) was stopped
+  in the partition's ECO routing, about five hours in, for lack of time,
+  and left no record.
 
 **Release 1.2** is commit `f4fa66d` (RTL, constraints and scripts of
 `c76dbc5`, RTL frozen at `1733e19`), signed off by run r37
@@ -141,6 +145,9 @@ and releases 1.0, 1.1 and 1.2 ([doc/release_notes.rst](doc/release_notes.rst)).
 Open:
 
 - [signoff/pending](signoff/pending) is empty.
+- The sign-off configurations with the merge order run and the partition
+  bench (`71dc30c`) have passed sign-off's function checks only; a full
+  `make signoff` of them is still to run (r42 was stopped unfinished).
 - Mutant survivors. Partition: 6 (`rtl/measurement_fifo.sv:139`,
   `event_count[0]` inverted in `event_count >= 2'd2`: by reasoning it
   changes nothing, since that comparison of a 2-bit count reads only bit 1;
